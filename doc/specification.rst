@@ -1,0 +1,347 @@
+Peregrine-MDA specification
+===========================
+
+Peregrine-MDA is the modulation distortion analyzer of a four-receiver vector network analyzer, built in IHP SG13G2 at 115 MHz.
+The instrument drives the device under test with a periodic modulated stimulus, and FFT engines beside the block deliver each
+receiver's spectrum at one complex bin per cycle. Four copies of one hardened lane partition (``mda_lane``) line the receivers up,
+average their spectra over many periods and form cross and auto spectra. The top (``mda_top``) accumulates the cross spectra in
+eight single-port banks over many records and then fits each bin's linear gain, giving the in-band error vector magnitude (EVM)
+and noise power ratio (NPR) totals. A record sequencer and an AXI4-Lite register port sit beside it.
+
+Ports and registers are in the interface note. This document gives the function bit for bit, the pipeline, the clocking, the
+resets and the physical plan. The Python reference model in ``model/`` follows it exactly.
+
+Measurement
+-----------
+
+A bin is a complex value with 16-bit two's complement parts. A period is N bins (N even, 8 to 512) on consecutive cycles, bin N-1
+marked by ``tlast``. Gaps of any length may come between periods. The four streams are cycle aligned.
+
+A measurement is R records (1 to 256) of P periods (1 to 256). Software writes the settings and then START. The core copies every
+setting into its own registers on ``clk`` and runs the measurement and the later result pass from that copy. Each lane is armed by
+START and begins with the first valid bin after the next ``tlast``. That bin is bin 0 of period 0 of record 0.
+
+When the last period of the last record has been taken, each lane reads out its averaged spectrum once more, the last record end
+is processed, and the measurement finishes with DONE and an interrupt. Software then writes RESULT, and the result unit computes
+the gains and the sums.
+
+Lane function
+-------------
+
+The lane is one pipeline that takes one bin per cycle and never stalls. Its steps, in order, are given below with their exact
+arithmetic. ``>>>`` is an arithmetic right shift (rounding toward minus infinity). ``sat(v)`` clamps v to [-32767, 32767], so
+every saturated value is symmetric and -32768 never appears.
+
+Framing
+~~~~~~~
+
+The stream is captured by the port register on the free-running clock. A bin counter k counts the bins of a period. While the
+lane runs, these are framing errors:
+
+- ``tvalid`` low after bin 0 and before bin N-1 of a period.
+- A valid bin whose ``tlast`` differs from (k == N-1). This covers ``tlast`` too early and ``tlast`` missing on bin N-1.
+
+A framing error stops the lane (it takes no further bins and starts no final readout) and raises ``sts_frame_err``. No check is
+made while the lane is armed and waits for ``tlast``.
+
+Angle generator
+~~~~~~~~~~~~~~~
+
+The rotation of bin k is ``angle(k) = (cfg_phase + k * cfg_slope) mod 65536``, in turns / 65536, with the lane's own phase and
+slope. It restarts at ``cfg_phase`` on bin 0 of every period.
+
+Rotator
+~~~~~~~
+
+The rotator multiplies the bin by exp(j 2 pi angle / 65536), a counter-clockwise turn, with a CORDIC of ``ROT_ITERATIONS``
+iterations (parameter of the package, 12 to 18).
+
+Quadrant pre-rotation. With a = angle(k), the quadrant is ``q = ((a + 8192) mod 65536) >> 14`` and the residual is
+``r = ((a + 8192) mod 16384) - 8192`` (-8192 to 8191, at most 45 degrees). With the bin (x, y) the pre-rotated value is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - (x0, y0) before scaling
+   * - 0
+     - (x, y)
+   * - 1
+     - (-y, x)
+   * - 2
+     - (-x, -y)
+   * - 3
+     - (y, -x)
+
+Iterations. The datapath carries x and y as 22-bit signed values with 4 fraction bits, ``X0 = x0 * 16``, ``Y0 = y0 * 16``, and
+the residual angle in turns / 2^20, ``Z0 = r * 16``. For i = 0 to ``ROT_ITERATIONS`` - 1:
+
+- if ``Z >= 0``: ``X' = X - (Y >>> i)``, ``Y' = Y + (X >>> i)``, ``Z' = Z - A(i)``
+- else: ``X' = X + (Y >>> i)``, ``Y' = Y - (X >>> i)``, ``Z' = Z + A(i)``
+
+with ``A(i) = round(atan(2^-i) / (2 pi) * 2^20)``: 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
+20, 10, 5, 3, 1 for i = 0 to 17. The largest magnitude reached is below 1.23 * 2^20, so 22 bits never overflow.
+
+Gain correction. ``KQ = round(2^16 * prod(1 / sqrt(1 + 2^-2i)))`` over the iterations (39797 for every count from 12 to 18).
+The output is ``xr = sat((X * KQ + 2^19) >>> 20)`` and ``yr = sat((Y * KQ + 2^19) >>> 20)``.
+
+Period accumulator
+~~~~~~~~~~~~~~~~~~
+
+The accumulator keeps one 48-bit word per bin: a 24-bit signed real sum and a 24-bit signed imaginary sum. It is a read-modify-
+write over two two-port SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist`` and ``RM_IHPSG13_2P_512x16_c2_bm_bist``), port A reading and
+port B writing. For bin k of period p of a record:
+
+- p = 0: the word is written with (xr, yr) alone. The word read at k is the finished sum of the previous record, and goes to the
+  record end. In record 0 the word read is not used.
+- p > 0: the word becomes the word read plus (xr, yr).
+
+256 periods of at most 32767 sum to at most 8,388,352, so 24 bits never overflow. The read and the write of one bin are at most
+4 cycles apart, and N is at least 8, so a read never meets a write of the same address.
+
+Final readout. After bin N-1 of the last period of the last record, the lane reads all N words once more from its own bin
+counter, one per cycle, and sends them to the record end as the sums of record R-1. Every lane does this in the same cycles.
+
+Record end
+~~~~~~~~~~
+
+Each part s of a finished sum is scaled by the averaging shift ``sh = cfg_shift``: ``w = s`` for sh = 0, else
+``w = (s + 2^(sh-1)) >>> sh``, and the record-end value is ``sat(w)``. Every lane puts its value on ``ref_out``. The top
+broadcasts the reference lane's value, which reaches every lane's ``ref_in`` register 4 cycles after it left ``ref_out``, so
+every lane delays its own value by 4 cycles to meet the reference value of the same bin.
+
+Cross and auto products
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the lane's value (a, b) and the reference value (c, d):
+
+- ``cr = a*c + b*d``, ``ci = b*c - a*d`` (X times the conjugate of Xref)
+- ``au = a*a + b*b``
+- each is scaled by ``f(v) = (v + 128) >>> 8``
+
+``f(cr)`` and ``f(ci)`` form the 48-bit update (24-bit signed parts). ``f(au)`` is the auto product (24 bits, 0 to 8,388,096).
+Both use the same shift, so the result unit sees them on one scale. With inputs limited to +/-32767 a part is at most 8,388,096.
+
+Six 16 x 16 multipliers in two pipeline stages form the products.
+
+Autospectrum
+~~~~~~~~~~~~
+
+The autospectrum is a 512 x 32 two-port SRAM (``RM_IHPSG13_2P_512x32_c2_bm_bist``) with one unsigned word per bin. The auto
+product of record 0 is loaded, and those of later records are added. 256 records sum to at most 2,147,352,576, below 2^31. The
+top reads it through ``asp_rd`` while the lane is idle.
+
+Update slot and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ctl_parity`` toggles every cycle. In every cycle in which ``upd_valid`` is high at the lane's port, ``upd_bin[0]`` equals
+``ctl_parity`` at the lane's port in the same cycle. A one-entry holding register delays the stream by one cycle where a gap
+changed the parity and gives the cycle back at the next gap, so the delay is always zero or one cycle. ``upd_first`` is high for
+the updates of record 0. Every lane output leaves a port register.
+
+Lane status
+~~~~~~~~~~~
+
+``sts_period`` pulses once for bin 0 of every period, at the same pipeline depth in every lane. ``sts_done`` rises when the
+last update of the final readout leaves the port register. ``ctl_abort`` returns the lane to idle at once: it takes no further
+bins and starts no readout, and what is already in its pipeline drains normally.
+
+Top function
+------------
+
+Crossbar and banks
+~~~~~~~~~~~~~~~~~~
+
+Eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks hold the cross-spectrum sums, a 32-bit signed real part in [31:0] and a 32-bit
+signed imaginary part in [63:32] a word. The update of lane L for bin k goes to bank ``(k + 2L) mod 8``, row ``{L, k[8:3]}``.
+Updates with ``upd_first`` load the sign-extended update, later ones add it. 256 records sum to at most 2,147,352,576, so 32 bits
+never overflow. The pipeline is the same for every lane and bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - 0
+     - update leaves the lane's port register
+   * - 1
+     - top input register at the lane's edge
+   * - 2
+     - bank request register in the bank's strip (4:1 select per bank)
+   * - 3
+     - bank samples the read
+   * - 4
+     - bank output register
+   * - 5
+     - sum register (first record loads, later records add)
+   * - 6
+     - bank samples the write, which commits the update
+
+An update therefore commits in every bank exactly 6 cycles after it leaves the lane. Reads happen at edge 3 and writes at edge 6.
+All updates that leave in one cycle have the bin parity that ``ctl_parity`` has in that cycle, so every read of one cycle falls in
+banks of one parity and every write in banks of the other, and the four lanes fall in four distinct banks. A bank therefore never
+sees two requests in one cycle while the streams keep their contract.
+
+Reference broadcast
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - reference lane's ``ref_out`` register
+   * - 1
+     - capture register at that lane's edge
+   * - 2
+     - select register in the spine centre (4:1 by REF_LANE)
+   * - 3
+     - distribution register near each lane
+   * - 4
+     - the lane's ``ref_in`` register
+
+The latency is 4 cycles for every lane.
+
+Error detection
+~~~~~~~~~~~~~~~
+
+A stream that breaks its contract is detected and never silently absorbed. While a measurement is armed or running, the top
+checks in every cycle, on its input registers:
+
+- every lane's framing error (FRAME_ERR);
+- that the four ``sts_period`` strobes are equal, so a lane that is late by any number of cycles, or misses a period, is seen
+  (ALIGN_ERR);
+- that the four ``upd_valid`` are equal and, where valid, the four ``upd_bin`` are equal (ALIGN_ERR);
+- that no bank select sees two requests in one cycle (BANK_ERR).
+
+Any of these aborts the lanes, and the measurement ends with ERROR and the ERROR interrupt once the pipelines have drained.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer arms the lanes with ``ctl_start``, reports ARMED until the lanes run, and counts finished records (every P
+``sts_period`` strobes of lane 0). The measurement is finished when every lane is idle (not armed, running or busy) and the bank
+pipeline is empty. It then ends with DONE if every lane raised ``sts_done``, with ERROR after an error, or with ABORTED after
+ABORT. ABORTED raises no interrupt.
+
+Result unit
+~~~~~~~~~~~
+
+RESULT starts one pass over lanes L = 0 to 3 and bins k = 0 to N-1. The result registers are cleared when RESULT is taken and
+hold running values during the pass. For each lane and bin, with S_yx = (Sr, Si) the bank word, S_yy the lane's autospectrum
+and S_xx the reference lane's autospectrum at k:
+
+- Floor: if ``S_xx == 0`` or ``S_xx < FLOOR`` (unsigned), then G = (0, 0), C = 0, E = S_yy, and FLOOR_COUNT counts the bin.
+- Gain: otherwise ``Gr = sign(Sr) * min(floor(|Sr| * 65536 / S_xx), 2^31 - 1)`` and Gi likewise from Si. G is signed Q16.16 and
+  saturates symmetrically. The quotient needs up to 48 bits before saturation.
+- Coherent power: ``C = (Gr*Sr + Gi*Si) >>> 16``. Both products are at least 0.
+- Residual: ``E = S_yy - C``. A negative E is clamped to 0 and CLAMP_COUNT counts the bin.
+- The bank word is replaced by (Gr, Gi).
+
+A bin is in band when BAND[8:0] <= k <= BAND[24:16]. An in-band bin that lies in an enabled notch range (first <= k <= last) is
+a notch bin, and the others are in-band bins. In-band bins add E to RES_SUM, C to COH_SUM and S_yy to INBAND_SUM. Notch bins add
+S_yy to NOTCH_SUM. The sums are 48-bit two's complement and wrap modulo 2^48. Both counts cover every bin below N.
+
+For the reference lane S_yx equals S_xx bit for bit, so its gain is exactly 1.0 (65536) and its residual is 0 wherever S_xx is
+above the floor. EVM and NPR follow in software as sqrt(RES_SUM / COH_SUM) and NOTCH_SUM / INBAND_SUM with the bin counts.
+
+The unit uses one sequential divider and one sequential multiplier, and its run time is not a target.
+
+Register port and core handshake
+--------------------------------
+
+The AXI4-Lite slave and the settings registers run on ``axi_clk``. Every request that needs the core (commands, IRQ_STATUS
+writes, window reads) crosses to ``clk`` as a request toggle with its payload held stable, and the core answers with an
+acknowledge toggle and a held response. Because the clocks are synchronous, both sides sample each other's levels directly on
+timed paths. No one-cycle pulse crosses, because a core pulse can fall between two register-clock edges and a register pulse is
+seen on two core edges. The slave holds one request at a time, and so the core takes commands and window accesses strictly in
+order and decides every refusal itself. An accepted window access finishes before a command is taken. The settings registers
+cannot change while a request is outstanding, so START copies a stable set.
+
+Resets
+------
+
+Both resets are released through a two-stage synchronizer behind a wrapper, in the top and again in each lane. In ``test_mode``
+the synchronizers are bypassed. Most registers are asserted asynchronously. The handshake and settings registers on both sides
+take a reset that is asserted and released on their own clock, so an asynchronous assertion can never make one side see a
+request or an acknowledge that was not sent. Each handshake end is held in reset while either domain is in reset, so both ends
+restart equal.
+
+The register side sees a "core in reset" level, taken from the core's synchronizer and every lane's ``sts_ready``, which stays set
+until the top and every lane are out of reset. The core sees a "register domain in reset" level from the register side's
+synchronizer. It blocks new requests on that level in the same cycle in which the register ends clear, and drops any response
+that it still owes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - reason
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Two synchronizer stages in the top, two more in each lane, and one ``axi_clk`` edge (two ``clk`` cycles) for the register
+       side to see the core in reset, with one cycle of margin a stage.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - The synchronously asserted register reset needs two ``axi_clk`` edges to assert, and the core must see it for at least one
+       more.
+
+What a reset of one domain alone does is in the interface note ("Resets of one domain"). While ``axi_rst_n`` is low the ready
+outputs of the register port are held low directly from the pin, and while the core or a lane is in reset its stream inputs are
+ignored.
+
+Clocks and power saving
+-----------------------
+
+One tree from ``clk`` feeds the four lane clock pins, the banks and the spine registers. ``axi_clk`` has its own small tree,
+balanced to ``clk`` at the registers that exchange data.
+
+Standard-cell power with the streams stopped, the clocks running and the registers programmed must be at most 15% of its value
+under the sustained workload. Clock gates therefore sit near the root:
+
+- Each lane has one root gate at its clock pin. The stream port register and the armed, period and record state run on the free
+  clock. The gate opens from the first valid bin in the port register and closes once the pipeline has drained after the last
+  one. It also opens for the final readout and for an ``asp_rd`` read. An armed lane waiting for ``tlast``, and a lane in a gap
+  between periods, has its gate closed.
+- The top gates the crossbar and bank pipeline from the lanes' ``upd_valid``, and the result unit and window logic from their own
+  requests.
+- Registers with an enable get gates from synthesis.
+- Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, and open while ``scan_en`` is high.
+- SRAMs are disabled (no memory enable) when idle.
+
+Scan
+----
+
+Full scan with muxed scan flops. Scan ports stand in the RTL of both levels with their outputs tied low, and the flow stitches the
+chains by location. No chain crosses the lane boundary, mixes ``clk`` and ``axi_clk`` registers or ends on a synchronizer's first
+stage. Each lane has four chains, brought out to its own top ports. The shift mode runs both clocks at 40 ns.
+
+Floorplan
+---------
+
+The lanes sit two by two, mirrored about a central spine that holds the crossbar and banks. Bin streams enter on the left and
+right edges, AXI4-Lite and the interrupt on the bottom.
+
+Lane (drawn as lane 0, upper left):
+
+- One SRAM row along the edge away from the die's horizontal centre line, in data-flow order from the outer edge: accumulator
+  low, accumulator high, autospectrum (685 + 403 + 685 um, 220 um tall). Pins face the logic band below.
+- The logic band runs from the outer edge (stream input, framing, rotator) to the inner edge (products, update slot, port
+  registers).
+- About 1,840 um wide, the height following from 52% utilization (instance area of cells and macros over the core area).
+- Stream input on the outer edge, every other port on the inner edge, ``clk`` and ``rst_n`` at the corner nearest the die
+  centre.
+- Signals on Metal1 to Metal5. The grid is on TopMetal1, with Metal5 straps over the SRAMs to reach their Metal4 supply pins. The
+  supply pins are the TopMetal1 straps.
+
+Top:
+
+- Lane 0 upper left (R0), lane 1 lower left (MX), lane 2 upper right (MY), lane 3 lower right (R180). The channel between upper
+  and lower lanes is at most 60 um.
+- The spine holds the banks as four face-to-face pairs (R0 over MX) with each pair's logic strip between them. The reference
+  select sits at the centre. The result unit, sequencer and register file sit at the bottom by the register port pins.
+- Signals up to TopMetal1, power on TopMetal1 (vertical) and TopMetal2 (horizontal). TopMetal2 joins the lanes' TopMetal1 pins.
+
+The static IR-drop limit of 3% a rail is shared as 1.5% in the lane and 1.5% in the top.
