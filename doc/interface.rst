@@ -466,7 +466,8 @@ including its response, before the next one is carried over.
      - otherwise
    * - START
      - The core is ready, no measurement is armed or running, no result pass runs, and the settings are legal (N even and
-       8 to 512, P and R 1 to 256). The settings are copied into core registers and the lanes are armed.
+       8 to 512, P and R 1 to 256). The settings are copied into core registers and the lanes are armed. The write
+       response is sent only once every lane is armed, so a stream may begin in the cycle after it.
      - SLVERR, nothing changes.
    * - RESULT
      - The core is ready, the last measurement ended with DONE, and its result pass has not been taken yet.
