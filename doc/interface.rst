@@ -449,7 +449,7 @@ STATUS fields:
      - A bank saw two requests in one cycle. Cleared by START.
    * - [24:16]
      - RECORD
-     - Records finished in the current or last measurement.
+     - Records whose last period has started, in the current or last measurement.
 
 Commands and windows
 --------------------

@@ -37,26 +37,59 @@ def run_yosys(script, log):
         raise SystemExit("yosys failed, see " + log)
 
 
+def liberty_reads():
+    return " ".join("read_liberty -lib " + path + ";" for path in [CELL_LIB] + MACRO_LIBS)
+
+
+def lane_stub(files, work):
+    """A port-only mda_lane, so the lanes stay black boxes at the top."""
+    ports_json = os.path.join(work, "lane_ports.json")
+    run_yosys(liberty_reads() + " read_slang " + " ".join(files) + " --top mda_lane; write_json " + ports_json,
+              os.path.join(work, "lane_ports.log"))
+    ports = json.load(open(ports_json))["modules"]["mda_lane"]["ports"]
+    lines = ["module mda_lane ("]
+    declarations = []
+    for name, info in ports.items():
+        width = len(info["bits"])
+        vector = "[%d:0] " % (width - 1) if width > 1 else ""
+        declarations.append("  %s %s%s" % (info["direction"], vector, name))
+    lines.append(",\n".join(declarations))
+    lines.append(");")
+    lines.append("endmodule")
+    stub = os.path.join(work, "mda_lane_stub.v")
+    open(stub, "w").write("\n".join(lines) + "\n")
+    return stub
+
+
 def load_rtl(files, work):
     out = os.path.join(work, "top.json")
-    libs = " ".join("read_liberty -lib " + path + ";" for path in [CELL_LIB] + MACRO_LIBS)
+    stub = lane_stub(files, work)
+    top_files = [path for path in files if not defines_lane(path)]
     script = (
-        libs
-        + " read_slang " + " ".join(files) + " --top mda_top;"
-        + " hierarchy -top mda_top; blackbox mda_lane; proc; flatten; opt_clean;"
+        liberty_reads()
+        + " read_slang " + " ".join(top_files + [stub]) + " --top mda_top --empty-blackboxes;"
+        + " hierarchy -top mda_top; proc; flatten; opt_clean;"
         + " write_json " + out
     )
     run_yosys(script, os.path.join(work, "yosys.log"))
     return out
 
 
-def load_netlist(netlist, work):
+def defines_lane(path):
+    for line in open(path):
+        words = line.replace("(", " ").replace("#", " ").split()
+        if words[:2] == ["module", "mda_lane"]:
+            return True
+    return False
+
+
+def load_netlist(netlist, files, work):
     out = os.path.join(work, "top.json")
-    libs = " ".join("read_liberty -lib " + path + ";" for path in [CELL_LIB] + MACRO_LIBS)
+    stub = lane_stub(files, work)
     script = (
-        libs
-        + " read_verilog -sv " + netlist + "; hierarchy -top mda_top; blackbox mda_lane; flatten; opt_clean -purge;"
-        + " write_json " + out
+        liberty_reads()
+        + " read_verilog -lib " + stub + "; read_verilog " + netlist + "; hierarchy -top mda_top; flatten;"
+        + " opt_clean -purge; write_json " + out
     )
     run_yosys(script, os.path.join(work, "yosys.log"))
     return out
@@ -78,7 +111,7 @@ class Graph:
                 for pin, bits in connections.items():
                     for index, bit in enumerate(bits):
                         self.endpoints.setdefault(bit, []).append((name, kind, pin, index))
-                        if directions.get(pin) == "output":
+                        if kind == "mda_lane" and directions.get(pin) == "output":
                             self.lane_pins[(name, pin, index)] = bit
                 continue
             if not directions:
@@ -122,10 +155,10 @@ class Graph:
 
 
 def lane_ports(design):
-    for name, module in design["modules"].items():
-        if name == "mda_lane":
-            return {port: info["direction"] for port, info in module["ports"].items()}
-    raise SystemExit("mda_lane is not in the design")
+    module = design["modules"].get("mda_lane")
+    if module is None:
+        raise SystemExit("mda_lane is not in the design")
+    return {port: info["direction"] for port, info in module["ports"].items()}
 
 
 def check(json_path):
@@ -172,20 +205,50 @@ def check(json_path):
     return failures
 
 
+def check_lane_ports(files, work):
+    """The lane's update and reference outputs leave registers, and ref_in goes straight into registers."""
+    out = os.path.join(work, "lane.json")
+    run_yosys(liberty_reads() + " read_slang " + " ".join(files) + " --top mda_lane; hierarchy -top mda_lane;"
+              + " proc; flatten; opt_clean; write_json " + out, os.path.join(work, "lane.log"))
+    module = json.load(open(out))["modules"]["mda_lane"]
+    drivers = {}
+    loads = {}
+    for name, cell in module["cells"].items():
+        sequential = cell["type"].startswith(SEQUENTIAL_RTL)
+        for pin, bits in cell["connections"].items():
+            way = cell.get("port_directions", {}).get(pin)
+            for bit in bits:
+                if way == "output":
+                    drivers[bit] = (name, sequential and pin == "Q")
+                elif way == "input":
+                    loads.setdefault(bit, []).append((name, sequential and pin == "D"))
+    failures = 0
+    for port in ("upd_valid", "upd_first", "upd_bin", "upd_data", "ref_out_valid", "ref_out_data"):
+        bits = module["ports"][port]["bits"]
+        direct = all(drivers.get(bit, ("", False))[1] for bit in bits)
+        failures += not direct
+        print("lane output %s from a register: %s" % (port, "ok" if direct else "FAIL"))
+    for port in ("ref_in_valid", "ref_in_data"):
+        bits = module["ports"][port]["bits"]
+        direct = all(loads.get(bit) and all(is_data for (_n, is_data) in loads[bit]) for bit in bits)
+        failures += not direct
+        print("lane input %s into registers only: %s" % (port, "ok" if direct else "FAIL"))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", nargs="+", help="RTL files of the top, package first")
-    parser.add_argument("--netlist", help="synthesized or final netlist of mda_top")
+    parser.add_argument("--rtl", nargs="+", required=True, help="RTL files of both levels, packages first")
+    parser.add_argument("--netlist", help="check this netlist of mda_top instead of the RTL")
     parser.add_argument("--work", default="build/latency")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
-    if arguments.rtl:
-        json_path = load_rtl(arguments.rtl, arguments.work)
-    elif arguments.netlist:
-        json_path = load_netlist(arguments.netlist, arguments.work)
+    if arguments.netlist:
+        json_path = load_netlist(arguments.netlist, arguments.rtl, arguments.work)
     else:
-        parser.error("give --rtl or --netlist")
+        json_path = load_rtl(arguments.rtl, arguments.work)
     failures = check(json_path)
+    failures += check_lane_ports(arguments.rtl, arguments.work)
     print("LATENCY %s (%d failing pairs)" % ("PASS" if failures == 0 else "FAIL", failures))
     return 1 if failures else 0
 
