@@ -2,7 +2,7 @@
 package mda_pkg;
 
   // ROTATOR
-  localparam int ROT_ITERATIONS = 16;      // 12 to 18 accepted
+  localparam int ROT_ITERATIONS = 12;      // 12 to 18 accepted
   localparam int ROT_WIDTH = 22;           // x and y, 4 fraction bits
   localparam int ROT_ANGLE_WIDTH = 20;     // residual angle in turns / 2^20
   localparam int ROT_GAIN = 39797;         // round(2^16 * CORDIC gain correction), 12 to 18 iterations
