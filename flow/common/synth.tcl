@@ -1,0 +1,51 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# GENERIC SYNTHESIS
+# Multipliers are Booth encoded. The generic ABC pass inside synth is skipped: it took ten
+# minutes on multipliers, and Booth encoding with the Liberty mapping alone gave a smaller netlist.
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -booth -run :fine {*}$synth_args
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+synth -top $::env(DESIGN_NAME) -run fine: -noabc {*}$synth_args
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# LATCHES
+techmap -map $::env(LATCH_MAP_FILE)
+
+# CLOCK GATES
+# Every set of flops that shares a clock and an enable gets a gate. The test enable is tied
+# low here and joined to scan_en when the flops are swapped for scan flops. Enables of fewer
+# flops keep their muxes, which are smaller than a gate and add no branch to the tree.
+clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE \
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# FLOPS AND LOGIC
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+# TIES AND PASS-THROUGH BUFFERS
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# REPORTS
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

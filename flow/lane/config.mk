@@ -1,0 +1,55 @@
+LANE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(LANE_DIR)/../..)
+export FLOW_COMMON := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = mda_lane
+export DESIGN_NICKNAME = mda_lane
+MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+
+include $(FLOW_COMMON)/ihp.mk
+
+# SOURCES
+LANE_DESIGN ?= $(PROJECT_ROOT)/designs/mda_lane.json
+ifeq ($(origin VERILOG_FILES), undefined)
+  export VERILOG_FILES := $(shell $(PYTHON_EXE) $(FLOW_COMMON)/design_files.py $(LANE_DESIGN) files --root $(PROJECT_ROOT))
+  export VERILOG_INCLUDE_DIRS := $(shell $(PYTHON_EXE) $(FLOW_COMMON)/design_files.py $(LANE_DESIGN) inc --root $(PROJECT_ROOT))
+  export VERILOG_DEFINES := $(shell $(PYTHON_EXE) $(FLOW_COMMON)/design_files.py $(LANE_DESIGN) defines --root $(PROJECT_ROOT))
+endif
+
+# CONSTRAINTS
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mda_lane_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_TEST_CONTROLS_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# LIMITS
+export LIMITS_FILE = $(PROJECT_ROOT)/signoff/mda_lane.limits.toml
+
+# SYNTHESIS
+export POST_SYNTH_TCL = $(FLOW_COMMON)/post_synth.tcl
+
+# FLOORPLAN
+# The outline is sized after synthesis from the netlist's area (outline.py).
+export OUTLINE_WIDTH = 1840.32
+export OUTLINE_UTILIZATION = 52
+export UTILIZATION_TOLERANCE = 1.5
+-include $(WORK_HOME)/outline.mk
+export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(LANE_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
+export TAPCELL_TCL = $(LANE_DIR)/rows.tcl
+export PDN_TCL = $(LANE_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACE_HALO = 10 8
+export SRAM_PIN_BAND = 30
+# SRAM instances from the outer edge inwards: accumulator low, accumulator high, autospectrum
+export SRAM_ORDER = *u_sum_low.* *u_sum_high.* *u_autospectrum.*
+
+# SCAN
+export SCAN_CHAINS = 4
+export SCAN_NO_TAIL = u_reset_sync.stages?\[0?\]*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
