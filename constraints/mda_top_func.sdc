@@ -1,0 +1,93 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 8.695 [get_ports clk]
+# The register clock is divided by two from clk outside the block with its rising edges
+# aligned to clk, so paths between the two are timed like any other.
+create_clock -name axi_clk -period 17.39 [get_ports axi_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks {clk axi_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk axi_clk}]
+
+# TEST CONTROLS
+# The implementation flow sets FLOW_TEST_CONTROLS_FREE and leaves scan_en free, so that scan
+# shift paths are timed at the functional period and get hold repair. test_mode stays held in
+# the flow too: free, it would time the reset bypass into the register port's ready outputs
+# across the half period from clk to axi_clk, a path that only shift mode has, at 40 ns.
+if {![info exists ::env(FLOW_TEST_CONTROLS_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]  ;# functional mode: no scan shift, clock gates follow their enables
+}
+set_case_analysis 0 [get_ports test_mode]  ;# functional mode: resets pass through their synchronizers
+
+# BOUNDARY
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# CLK PORTS
+set core [at_mean_arrival clk]
+
+# bin streams
+set streams [get_ports {s_bin*_tvalid s_bin*_tdata[*] s_bin*_tlast}]
+set_input_delay {*}$core -max 3.9 $streams
+set_input_delay {*}$core -min 0.0 $streams
+
+# interrupt
+set_output_delay {*}$core -max 3.5 [get_ports irq]
+set_output_delay {*}$core -min 0.0 [get_ports irq]
+
+# test
+# Chain outputs carry register data in this mode too, so every chain port keeps a budget of 30%
+# of its clock's period outside the block.
+set core_budget [expr {0.3 * 8.695}]
+set_input_delay {*}$core -max $core_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+set core_chain_inputs {}
+set core_chain_outputs {}
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
+  lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max $core_budget $core_chain_inputs
+set_input_delay {*}$core -min 0.0 $core_chain_inputs
+set_output_delay {*}$core -max $core_budget $core_chain_outputs
+set_output_delay {*}$core -min 0.0 $core_chain_outputs
+
+# reset
+# The core reset is asserted asynchronously and released through the reset synchronizer, so its
+# port only needs its wire to the synchronizer bounded to one clock period.
+set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_n]
+# Asynchronous input: no hold relation to clk exists.
+set_false_path -hold -from [get_ports rst_n]
+
+# AXI_CLK PORTS
+set register [at_mean_arrival axi_clk]
+
+# register port
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+                           s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+                            s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$register -max 8.7 $axi_inputs
+set_input_delay {*}$register -min 0.0 $axi_inputs
+set_output_delay {*}$register -max 8.7 $axi_outputs
+set_output_delay {*}$register -min 0.0 $axi_outputs
+
+# test
+set register_budget [expr {0.3 * 17.39}]
+set_input_delay {*}$register -max $register_budget [get_ports {scan_in[20]}]
+set_input_delay {*}$register -min 0.0 [get_ports {scan_in[20]}]
+set_output_delay {*}$register -max $register_budget [get_ports {scan_out[20]}]
+set_output_delay {*}$register -min 0.0 [get_ports {scan_out[20]}]
+
+# reset
+# The register-domain reset is asserted asynchronously and released through its synchronizer.
+# It also holds the ready outputs low straight from the pin, and those paths then have the period
+# less the 8.7 ns output budget.
+set_max_delay -ignore_clock_latency 17.39 -from [get_ports axi_rst_n]
+# Asynchronous input: no hold relation to axi_clk exists.
+set_false_path -hold -from [get_ports axi_rst_n]

@@ -1,0 +1,63 @@
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/..)
+TOP_BUILD ?= $(TOP_ROOT)/build/top
+TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/mda_top/base
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/top/config.mk \
+  WORK_HOME=$(TOP_BUILD) LANE_ABSTRACT=$(TOP_LANE_ABSTRACT)
+
+# LANE ABSTRACT
+# The views come from the lane's most advanced database, one session a corner, because with
+# several corners loaded every view gets the slow corner's clock-to-output. They are written
+# with the lane's constraints less the port drivers, which write_timing_model would otherwise
+# count into every arc. Each view gets a library name of its own, so that the corners stay
+# apart when the top reads them together.
+LANE_RESULTS ?= $(TOP_ROOT)/build/lane/results/ihp-sg13g2/mda_lane/base
+LANE_ABSTRACT_SOURCE ?= $(firstword $(foreach stage,6_final 5_route 4_cts 3_place,\
+  $(if $(wildcard $(LANE_RESULTS)/$(stage).odb),$(stage))))
+LANE_CORNERS = slow fast typ
+TOP_LANE_ABSTRACT = $(TOP_BUILD)/lane_abstract
+TOP_ABSTRACT_WORK = $(TOP_BUILD)/lane_abstract_work
+TOP_ABSTRACT_RESULTS = $(TOP_ABSTRACT_WORK)/results/ihp-sg13g2/mda_lane/base
+
+define TOP_ABSTRACT_RECIPE
+	@test -n "$(LANE_ABSTRACT_SOURCE)" || { echo "no placed lane database in $(LANE_RESULTS)"; exit 1; }
+	rm -rf $(TOP_ABSTRACT_WORK) && mkdir -p $(TOP_ABSTRACT_RESULTS) $(TOP_LANE_ABSTRACT)
+	cp $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(TOP_ABSTRACT_RESULTS)/
+	if [ -f $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).spef ]; then \
+	  cp $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).spef $(TOP_ABSTRACT_RESULTS)/; fi
+	sed '/^set_driving_cell/d' $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc \
+	  > $(TOP_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
+	for corner in $(LANE_CORNERS); do \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/lane/config.mk \
+	    WORK_HOME=$(TOP_ABSTRACT_WORK) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNERS=$$corner \
+	    do-generate_abstract || exit 1; \
+	  sed "1s/^library (mda_lane)/library (mda_lane_$$corner)/" \
+	    $(TOP_ABSTRACT_RESULTS)/mda_lane_$$corner.lib > $(TOP_LANE_ABSTRACT)/mda_lane_$$corner.lib; \
+	done
+	cp $(TOP_ABSTRACT_RESULTS)/mda_lane.lef $(TOP_LANE_ABSTRACT)/
+	echo "$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb" > $(TOP_LANE_ABSTRACT)/source.txt
+endef
+
+.PHONY: top-abstract-lane
+top-abstract-lane:
+	$(TOP_ABSTRACT_RECIPE)
+
+$(TOP_LANE_ABSTRACT)/mda_lane.lef: $(wildcard $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb)
+	$(TOP_ABSTRACT_RECIPE)
+
+# TOP THROUGH PLACEMENT
+# The placed top is held to both modes' constraints and the physical rules by the shared checks.
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(TOP_LANE_ABSTRACT)/mda_lane.lef
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/top/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func \
+	  CI_DATABASE=3_place.odb CI_SDC=$(TOP_ROOT)/constraints/mda_top_func.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift \
+	  CI_DATABASE=3_place.odb CI_SDC=$(TOP_ROOT)/constraints/mda_top_shift.sdc

@@ -1,0 +1,84 @@
+export TOP_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(TOP_DIR)/../..)
+export FLOW_COMMON := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = mda_top
+export DESIGN_NICKNAME = mda_top
+MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+include $(FLOW_COMMON)/ihp.mk
+
+# LANE ABSTRACT
+# The lanes are placed as macros from the lane's abstract, one Liberty view a corner.
+LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/top/lane_abstract
+export LANE_LEF = $(LANE_ABSTRACT)/mda_lane.lef
+export ADDITIONAL_LEFS += $(LANE_LEF)
+export ADDITIONAL_LIBS += $(LANE_ABSTRACT)/mda_lane_slow.lib
+export SLOW_LIB_FILES += $(LANE_ABSTRACT)/mda_lane_slow.lib
+export FAST_LIB_FILES += $(LANE_ABSTRACT)/mda_lane_fast.lib
+export TYP_LIB_FILES += $(LANE_ABSTRACT)/mda_lane_typ.lib
+
+# SOURCES
+# The lane is the abstract's Liberty cell, so its own module is left out of the file list. The
+# modules inside it stay in the list and are checked, which needs the lane's SRAMs known too.
+TOP_DESIGN ?= $(PROJECT_ROOT)/design.json
+TOP_DESIGN_FILES = $(PYTHON_EXE) $(FLOW_COMMON)/design_files.py $(TOP_DESIGN) --root $(PROJECT_ROOT)
+ifeq ($(origin VERILOG_FILES), undefined)
+  export VERILOG_FILES := $(filter-out %/mda_lane.sv,$(shell $(TOP_DESIGN_FILES) files))
+  export VERILOG_INCLUDE_DIRS := $(shell $(TOP_DESIGN_FILES) inc)
+  export VERILOG_DEFINES := $(shell $(TOP_DESIGN_FILES) defines)
+endif
+LANE_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+export LIB_FILES = $(SLOW_LIB_FILES) $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# CONSTRAINTS
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mda_top_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_TEST_CONTROLS_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# SYNTHESIS
+export POST_SYNTH_TCL = $(FLOW_COMMON)/post_synth.tcl
+
+# SCAN
+# Flops become scan flops before the power grid is built. The top's own chains are scan bits 16
+# to 19 on clk and 20 on axi_clk. Bits 0 to 15 carry the lanes' chains through.
+export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_replace.tcl
+export TOP_SCAN_CHAINS = 16 clk 17 clk 18 clk 19 clk 20 axi_clk
+export SCAN_NO_TAIL = *stages?\[0?\]*
+
+# FLOORPLAN
+# The die is two lane outlines and the spine wide, and two outlines and the channel between
+# upper and lower lanes tall, with a strip of rows all round for the port buffers. Every size
+# is a whole number of 0.48 um sites and 3.78 um rows, so the lanes' pins stay on the top's
+# tracks and no row is cut short of a site.
+export TOP_SPINE_WIDTH = 1000.32
+export TOP_CHANNEL_HEIGHT = 56.70
+export TOP_EDGE_X = 20.16
+export TOP_EDGE_Y = 22.68
+TOP_CORE_MARGIN_X = 1.92
+TOP_CORE_MARGIN_Y = 3.78
+LANE_OUTLINE := $(shell awk '/^ *SIZE /{print $$2, $$4; exit}' $(LANE_LEF) 2>/dev/null)
+DIE_WIDTH := $(shell echo $(LANE_OUTLINE) | \
+  awk '{printf "%.2f", 2 * ($(TOP_EDGE_X) + $$1) + $(TOP_SPINE_WIDTH)}')
+DIE_HEIGHT := $(shell echo $(LANE_OUTLINE) | \
+  awk '{printf "%.2f", 2 * ($(TOP_EDGE_Y) + $$2) + $(TOP_CHANNEL_HEIGHT)}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(TOP_CORE_MARGIN_X) $(TOP_CORE_MARGIN_Y) \
+  $(shell awk 'BEGIN {printf "%.2f %.2f", $(DIE_WIDTH) - $(TOP_CORE_MARGIN_X), $(DIE_HEIGHT) - $(TOP_CORE_MARGIN_Y)}')
+
+# Each pair of banks has a strip of 32 rows between them for its registers, with a band of 4
+# rows along each bank's pins kept half free for hold delay cells. Pairs stand 2 rows apart.
+export TOP_BANK_STRIP = 120.96
+export TOP_BANK_PIN_BAND = 15.12
+export TOP_PAIR_GAP = 7.56
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
+export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl
