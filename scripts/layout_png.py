@@ -21,10 +21,10 @@ def main():
     parser.add_argument("--layers", default="", help="comma-separated layer names to show; default all")
     arguments = parser.parse_args()
 
-    lefs = [
+    lefs = [os.path.abspath(path) for path in [
         os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"),
         os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"),
-    ] + arguments.lef
+    ] + arguments.lef]
     for path in lefs:
         if not os.path.exists(path):
             sys.exit("missing LEF " + path)

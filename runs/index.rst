@@ -1,0 +1,53 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow corner, hold is at the fast corner unless noted, and
+area is standard-cell area. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lane-trial-16
+     - mda_lane
+     - e63086c, 16 iterations
+     - detailed placement
+     - +0.897
+     - 0
+     - -0.614 (slow, no tree)
+     - --
+     - --
+     - 401,949
+     - lane_trial_iterations.rst
+   * - lane-trial-12
+     - mda_lane
+     - 6faf488
+     - detailed placement
+     - +0.44 (flow SDC)
+     - 0
+     - --
+     - --
+     - --
+     - 359,630
+     - lane_trial_iterations.rst
+   * - top-trial
+     - mda_top
+     - c89157d, lane abstract at 16 iterations
+     - detailed placement
+     - +0.183
+     - 0
+     - -0.290 (no tree)
+     - --
+     - --
+     - 504,802
+     - top_trial_place.rst
