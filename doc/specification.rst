@@ -345,3 +345,55 @@ Top:
 - Signals up to TopMetal1, power on TopMetal1 (vertical) and TopMetal2 (horizontal). TopMetal2 joins the lanes' TopMetal1 pins.
 
 The static IR-drop limit of 3% a rail is shared as 1.5% in the lane and 1.5% in the top.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The lane's outline is derived from its synthesized netlist at 12 rotator iterations (run record "Lane trial synthesis and
+placement"). Scan flops are counted at their scan area, synthesis buffers are left out, and the utilization is instance area
+of cells and macros over the core area:
+
+- cells 345,727 um2, SRAMs 389,782 um2 (685.49 x 219.77 twice and 402.61 x 219.77)
+- core area at 52%: (345,727 + 389,782) / 0.52 = 1,414,441 um2
+- core width 1,830.72 um (1,840.32 less two 4.80 um margins), so the core is 774.90 um tall (205 rows of 3.78 um)
+- die 1,840.32 x 782.46 um
+
+The SRAM row is 1,773.6 um of macros with equal gaps. A 10 um halo at the sides and 8 um below keeps cells off the macros,
+and a band of 30 um under the row is held to 50% fill for the SRAM input hold delay cells (about 1 ns each at the slow
+corner).
+
+The die is set by the lanes. Every figure is a whole number of 0.48 um sites or 3.78 um rows:
+
+- width: 2 x (20.16 edge strip + 1,840.32 lane) + 1,000.32 spine = 4,721.28 um
+- height: 2 x (22.68 edge strip + 782.46 lane) + 56.70 channel = 1,666.98 um
+
+The channel of 56.70 um (15 rows) carries the lanes' stream-side wiring and stays under the 60 um limit. The spine holds the
+banks (784.48 um wide) with 108 um columns on each side for the vertical update buses, four pairs of 119 um banks around
+121 um strips, and the control logic below them.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port except the stream is registered on both sides, and the top's register sits at the lane edge. The top takes
+60% of the period for its register, wire and repeaters, and the lane keeps 40% for its pin-to-register path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - lane budget
+   * - ``cfg_*``, ``ctl_*``, ``ref_in_*``, ``asp_rd_en``, ``asp_rd_addr``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - func
+     - input delay 5.217 ns (60% of 8.695 ns) max, 0 min
+   * - ``upd_*``, ``ref_out_*``, ``sts_*``, ``asp_rd_data``, ``scan_out``
+     - func
+     - output delay 5.217 ns max, 0 min
+   * - ``s_bin_*``
+     - func
+     - input delay 4.4 ns max (the top's 3.9 ns plus 0.5 ns for its port buffer and the wire from the die edge), 0 min
+   * - every port
+     - shift
+     - 24 ns (60% of 40 ns)
+
+``rst_n`` of the lane is the top's synchronized reset and is timed as a synchronous input.
