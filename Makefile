@@ -7,7 +7,7 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all model cases cases-check bench mutants coverage latency early ci signoff clean
+.PHONY: all model cases cases-check bench mutants coverage latency early early-ci floorplan-check ci signoff clean
 
 all: bench latency
 
@@ -44,7 +44,11 @@ early: lane-place top-place
 	signoff run signoff/mda_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/early_lane
 	signoff run signoff/mda_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/early_top
 
-ci: model cases-check latency mutants lane-ci early
+floorplan-check: lane-ci top-check-floorplan
+
+early-ci: early
+
+ci: model cases-check latency mutants lane-ci early floorplan-check
 
 signoff:
 	signoff run signoff/mda_lane.toml --out build/signoff/mda_lane

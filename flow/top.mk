@@ -61,3 +61,12 @@ top-place: top-floorplan
 	  CI_DATABASE=3_place.odb CI_SDC=$(TOP_ROOT)/constraints/mda_top_func.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift \
 	  CI_DATABASE=3_place.odb CI_SDC=$(TOP_ROOT)/constraints/mda_top_shift.sdc
+
+# FLOORPLAN CHECK
+# Outline, lanes, banks, keep-outs, pins, scan chains and spine utilization of the placed top.
+# The specification's routing layers come from the locked limits file.
+TOP_LIMITS ?= $(TOP_ROOT)/signoff/mda_top.limits.toml
+.PHONY: top-check-floorplan
+top-check-floorplan: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  LIMITS_FILE=$(TOP_LIMITS)
