@@ -1,3 +1,4 @@
+import argparse
 import cmath
 import math
 import random
@@ -324,6 +325,10 @@ def long_period():
 
 
 def main():
+    global CASES
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES, help="folder for the cases (default tests/cases)")
+    CASES = parser.parse_args().out
     write_case("workload_avg", *workload_avg())
     write_case("workload_p1", *workload_p1())
     write_case("dr3_intact", *dr3(False))
