@@ -1,0 +1,31 @@
+include = "signoff/mda_lane.limits.toml"
+design = "designs/mda_lane.json"
+
+[files]
+synth = "build/lane/results/ihp-sg13g2/mda_lane/base/1_2_yosys.v"
+odb = "build/lane/results/ihp-sg13g2/mda_lane/base/6_final.odb"
+gds = "build/lane/results/ihp-sg13g2/mda_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mda_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mda_lane_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# The bank macro stands only in the rest of the RTL that the bench builds around the lane
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains by location after placement, and the RTL ties scan_out low"

@@ -1,0 +1,56 @@
+include = "signoff/mda_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/top/results/ihp-sg13g2/mda_top/base/1_2_yosys.v"
+odb = "build/top/results/ihp-sg13g2/mda_top/base/6_final.odb"
+gds = "build/top/results/ihp-sg13g2/mda_top/base/6_final.gds"
+
+# The specification gives no budget for the test ports: the project's own is 30% of the period
+# outside the block, in both modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mda_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mda_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "mda_lane"
+lef = "build/top/lane_abstract/mda_lane.lef"
+gds = "build/lane/results/ihp-sg13g2/mda_lane/base/6_final.gds"
+lib = { slow = "build/top/lane_abstract/mda_lane_slow.lib", typical = "build/top/lane_abstract/mda_lane_typ.lib", fast = "build/top/lane_abstract/mda_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains by location after placement, and the RTL ties scan_out low"
