@@ -44,11 +44,12 @@ early: lane-place top-place
 	signoff run signoff/mda_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/early_lane
 	signoff run signoff/mda_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/early_top
 
-floorplan-check: lane-ci top-check-floorplan
+floorplan-check: lane-check-floorplan top-check-floorplan
 
 early-ci: early
 
-ci: model cases-check latency mutants lane-ci early floorplan-check
+ci:
+	bash scripts/ci.sh
 
 signoff:
 	signoff run signoff/mda_lane.toml --out build/signoff/mda_lane
