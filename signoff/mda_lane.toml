@@ -6,6 +6,33 @@ synth = "build/lane/results/ihp-sg13g2/mda_lane/base/1_2_yosys.v"
 odb = "build/lane/results/ihp-sg13g2/mda_lane/base/6_final.odb"
 gds = "build/lane/results/ihp-sg13g2/mda_lane/base/6_final.gds"
 
+# PORT BUDGETS
+# The lane's own budgets, derived in the specification ("Lane port budgets"): the top's register
+# sits at the lane edge and takes 60% of the period; the stream carries the top's 3.9 ns plus
+# 0.5 ns for the top's port buffer and wire. Shift mode gives every port 60% of 40 ns.
+[[timing.port]]
+name = "s_bin_*"
+modes = ["func"]
+input_ns = [0.0, 4.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mda_lane_func.sdc"]
