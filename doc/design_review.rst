@@ -23,25 +23,26 @@ tests land.
      - serious
      - Both ends of every handshake are reset while either domain is in reset. A "core in reset" level, held until the top and
        every lane are out of reset, makes window accesses and commands end with SLVERR.
-     - bench run ``resets``: ``rst_n`` at its minimum length in mid-measurement and in each core cycle of a window transfer,
-       then an access in the first ``axi_clk`` cycle after release.
-     - open
+     - bench runs ``core_reset`` and ``both_resets``: ``rst_n`` at its minimum length in mid-measurement, during a result
+       pass and in each core cycle of a window read, an IRQ_STATUS write and a START, at both phases, then an access in the
+       first ``axi_clk`` cycle after release.
+     - passes on the RTL
    * - DR-2
      - ``axi_rst_n`` alone during an N = 512 run drops the settings that the core reads every cycle, and the falling START
        toggle looks like a new START.
      - serious
      - The core copies every setting at START and runs from the copy. The register-domain reset reaches the core as a level.
-     - bench run ``resets``: ``axi_rst_n`` at its minimum length during an N = 512 run, in each core cycle of an ``axi_clk``
-       period. Results must match the model and no extra START may be taken.
-     - open
+     - bench run ``axi_reset``: ``axi_rst_n`` at its minimum length during N = 512 runs at both phases and swept over a
+       window read. Results match the model bit for bit and no extra START is taken.
+     - passes on the RTL
    * - DR-3
      - N = 8, P = 1, R = 2. Lane 1's ``tvalid`` drops for one cycle after bin 3 of the record-end period and its ``tlast``
        still falls on its eighth valid bin. Its bin 4 update then meets lane 0's bin 6 in bank 6, and sums are lost silently.
      - serious
      - ``tvalid`` low inside a period and a wrong ``tlast`` are framing errors. The top compares the lanes' update valids and
        bin numbers every cycle and flags two requests at one bank.
-     - bench run ``errors``: case ``broken_dr3`` must end with ERROR and ``irq``, the intact case must pass.
-     - open
+     - bench run ``errors``: case ``dr3_broken`` ends with ERROR and ``irq``, case ``dr3_intact`` passes.
+     - passes on the RTL
    * - DR-4
      - Root gates enabled while a lane is armed or busy leave most pipeline registers clocked between sweeps and in long gaps.
        Estimated idle ratio 35 to 45% against 15%.
@@ -56,16 +57,19 @@ tests land.
        A linear device then gave G/2.
      - moderate
      - The autospectrum loads on record 0 and adds on later records, with the same flag as ``upd_first``.
-     - bench run ``gain``: two measurements back to back with a pure gain of 0.5, the first from random SRAM contents.
-     - open
+     - bench run ``results``: two measurements of case ``pure_gain`` back to back, the first after the SRAMs were filled with
+       random data. Both match the model, with G within 64 counts of 0.5 (32768) and RES_SUM at most COH_SUM / 1000. The
+       rotator's rounding keeps G from 0.5 exactly (0x7FFF and 0x8001 in the model).
+     - passes on the RTL
    * - DR-6
      - A bin of (-32768, -32768) in a lane and the reference gives a cross product of 2^31, which overflows the update and the
        bank word. Different shifts for cross and auto products halve G.
      - moderate
      - Rotator output and record-end values saturate symmetrically to +/-32767, and both products take the same rounded shift
        of 8.
-     - model self-test and bench run with every stream at 0x8000_8000, P = 1, R = 256. Pure-gain case at N = 16, R = 3.
-     - open
+     - model self-test, bench run ``sizes`` (case ``r256``: every stream at 0x8000_8000, P = 1, R = 256) and the pure-gain
+       case at N = 16, R = 3 in run ``results``.
+     - passes on the RTL
    * - DR-7
      - A reference bin that rounds to S_xx = 0 or 1 beside a strong lane bin gives an unbounded G and a negative residual. A
        second RESULT reads G as S_yx, and START during a result pass overwrites unread words.
@@ -73,50 +77,54 @@ tests land.
      - A floor gives G = 0 and a residual of S_yy, counted. G is saturating Q16.16 with a 48-bit quotient, negative residuals
        clamp to zero and are counted, sums are 48-bit signed. RESULT is taken once per measurement and START is refused during
        the result pass.
-     - model self-test and bench run ``result``: lane (32767, 0) against (1, 0) at R = 1, against (11, 0) and (12, 0) at
-       R = 256, a notch case, a second RESULT and a START during the pass.
-     - open
+     - model self-test and bench runs ``results`` (cases ``floor_r1`` and ``floor_r256``: lane (32767, 0) against (1, 0) at
+       R = 1, against (11, 0) and (12, 0) at R = 256, notch bins, a second RESULT) and ``sizes`` (START, RESULT and window
+       reads refused during a result pass).
+     - passes on the RTL
    * - DR-8
      - The size table counted logic cells only. Ties, SRAM hold delay cells, clock buffers and repair bring the total to about
        100,000 to 105,000 placed cells.
      - moderate
      - The size plan counts placed cells. ``ROT_ITERATIONS`` is set once from the trial synthesis and placement.
-     - trial synthesis and placement of both levels, with a cell count by type in the run records.
-     - open
+     - trial synthesis and placement of both levels, with a cell count by type in the run records ("Lane trial synthesis and
+       placement", "Top trial placement").
+     - done: 12 iterations, 28,348 placed cells a lane
    * - R-1
      - Lane 1's stream arrives one cycle late. Its framing is legal, and where the parity hold of lane 0 absorbs the cycle both
        updates leave together with equal bin numbers. A lane that misses a whole period looks like a legal gap.
      - serious
      - Every lane sends a period strobe taken before the update slot, and the top compares the four strobes every cycle of a
        measurement.
-     - bench run ``errors``: case ``late_lane`` must end with ALIGN_ERR.
-     - open
+     - bench run ``errors``: case ``late_lane`` ends with ALIGN_ERR, and so do a lane made one cycle late and a lane that
+       misses a period by the bench.
+     - passes on the RTL
    * - R-2
      - ``axi_rst_n`` falls just before a ``clk`` edge. Reset skew clears the register end of the RESULT toggle before the core
        end, and the core takes a RESULT that nobody wrote.
      - serious
      - Handshake and settings registers take a reset asserted and released on their own clock. The core blocks requests on the
        register-domain reset level in the same cycle in which the register ends clear.
-     - bench run ``resets`` (``axi_rst_n`` in each core cycle of an ``axi_clk`` period, no extra command taken) and the
-       crossings check of the sign-off run.
-     - open
+     - bench run ``axi_reset`` (no extra command taken) and the crossings check of the sign-off run. The skew itself cannot
+       be shown in an RTL simulation, so the fix rests on structure: no handshake register has an asynchronous reset.
+     - bench passes; crossings not run yet
    * - R-3
      - Software programs N = 256 while the streams carry 512-bin periods. Without ``tlast`` on bin 255 the counter wraps, and
        bins 256 to 511 fold onto 0 to 255 with a normal finish.
      - serious
      - A valid bin whose ``tlast`` differs from (k == N-1) is a framing error.
-     - bench run ``errors``: case ``long_period`` must end with FRAME_ERR.
-     - open
+     - bench run ``errors``: case ``long_period`` ends with FRAME_ERR in all four lanes.
+     - passes on the RTL
    * - R-4
      - A measurement whose streams stop can only be ended by ``rst_n``, and the next sweep's periods complete the old average.
      - moderate
      - ABORT ends an armed or running measurement with ABORTED. START is refused while a measurement is armed or running.
-     - bench run ``commands``: ABORT of an armed and of a running measurement, START while running refused.
-     - open
+     - bench runs ``errors`` (ABORT of a running measurement, START refused while running) and ``registers`` (START refused
+       while armed).
+     - passes on the RTL
    * - R-5
      - A window read and a RESULT write presented in one cycle both pass their checks and meet on a single-port bank.
      - moderate
      - The register port holds one request at a time, and the core takes commands and window accesses in order and decides
        every refusal. When both are presented the write is served first.
-     - bench run ``commands``: a read and a write presented in the same cycle.
-     - open
+     - bench run ``registers``: a read and a write presented in the same cycle, the write served first.
+     - passes on the RTL
