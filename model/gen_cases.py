@@ -172,13 +172,15 @@ def write_case(name, settings, streams, error=False):
         bank, autospectrum = outcome.bank, outcome.autospectrum
         gains, results = model.result_pass(settings, bank, autospectrum)
         mask = 0
+        extra = 0
         floors = [r.floor_count for r in results]
         clamps = [r.clamp_count for r in results]
         summary = f"DONE floor {floors} clamp {clamps}"
 
     write_lines(folder / "settings.hex",
                 [f"{address:04X} {value:08X}" for address, value in register_writes(settings)] + ["FFFF 00000000"])
-    meta = [cycles, bins, settings.periods, settings.records, settings.reference, int(not error), int(error), mask]
+    meta = [cycles, bins, settings.periods, settings.records, settings.reference, int(not error), int(error), mask,
+            mask | extra]
     write_lines(folder / "meta.hex", [f"{word:08X}" for word in meta])
     write_lines(folder / "streams.hex",
                 [" ".join(f"{(valid << 33) | (last << 32) | data:09X}" for valid, last, data in cycle)
@@ -222,6 +224,16 @@ def workload_p1():
     return settings, assemble(periods, [0])
 
 
+def workload_pause():
+    phase, slope = lane_angles(25)
+    settings = model.Settings(bins=64, periods=2, records=4, shift=1, reference=1, phase=phase, slope=slope,
+                              floor=2000, band=(3, 60),
+                              notches=[(16, 17, True), (0, 0, False), (44, 44, True), (0, 0, False)])
+    stimulus = [k for k in range(3, 61) if k not in (16, 17, 44)]
+    periods = modulated_periods(settings, 2 * 4, 26, 8000, 30, stimulus)
+    return settings, assemble(periods, [0])
+
+
 def gaps_case(bins, seed, gaps, lead):
     phase, slope = lane_angles(seed)
     settings = model.Settings(bins=bins, periods=3, records=2, shift=1, reference=1, phase=phase, slope=slope,
@@ -240,6 +252,32 @@ def sized_case(bins, periods_per_record, records, seed):
     stimulus = [k for k in range(1, bins - 2) if k not in (bins // 4, bins // 4 + 1)]
     periods = modulated_periods(settings, periods_per_record * records, seed + 1, 7000, 30, stimulus)
     return settings, assemble(periods, [1, 0, 2])
+
+
+def shift_case(shift, bins, periods_per_record, records, seed, amplitude):
+    phase, slope = lane_angles(seed)
+    settings = model.Settings(bins=bins, periods=periods_per_record, records=records, shift=shift, reference=2,
+                              phase=phase, slope=slope, floor=1, band=(1, bins - 2),
+                              notches=[(0, 0, False), (bins // 2, bins // 2, True), (0, 0, False), (0, 0, False)])
+    stimulus = [k for k in range(1, bins - 1) if k != bins // 2]
+    periods = modulated_periods(settings, periods_per_record * records, seed + 1, amplitude, 40, stimulus)
+    return settings, assemble(periods, [0, 1])
+
+
+def record_saturation():
+    """Sums of four periods that the record end saturates on both sides, at shift 1."""
+    settings = model.Settings(bins=8, periods=4, records=2, shift=1, reference=1, floor=1, band=(0, 7))
+    values = [
+        [(30000, -30000), (-31000, 29000), (20000, 15000), (-17000, -16500), (16000, 0), (0, -17000), (9000, -8000),
+         (-300, 200)],
+        [(-29000, 31000), (32000, 32000), (-32000, -32000), (16500, 16400), (-16384, 16383), (8000, 9000),
+         (-12000, 31000), (500, -400)],
+        [(32767, 32767), (-32767, -32767), (-32767, 32767), (32767, -32767), (16383, -16384), (100, 100),
+         (-25000, 0), (0, 25000)],
+        [(20000, -20000), (-20000, 20000), (25000, 25000), (-25000, -25000), (0, 0), (1, -1), (16384, 16384),
+         (-16385, -16385)],
+    ]
+    return settings, assemble(constant_periods(values, 4 * 2), [0, 2])
 
 
 def r256():
@@ -294,16 +332,16 @@ def floor_r256():
     return settings, assemble(periods, [0])
 
 
-def dr3(broken):
+def dr3(broken, lane=1, after=3):
     rng = random.Random(51)
     settings = model.Settings(bins=8, periods=1, records=2, shift=0, reference=0, floor=16, band=(0, 7))
     values = [[[(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(8)] for _ in range(2)]
               for _ in range(model.LANES)]
     streams = assemble(values, [0])
     if broken:
-        # Record 1's period is the record-end period. Lane 1 drops tvalid after its bin 3.
-        start = PREROLL + 8 + 4
-        streams[1].insert(start, (0, 0, 0))
+        # Record 1's period is the record-end period. The lane drops tvalid after the given bin.
+        start = PREROLL + 8 + after + 1
+        streams[lane].insert(start, (0, 0, 0))
     return settings, streams
 
 
@@ -331,13 +369,18 @@ def main():
     CASES = parser.parse_args().out
     write_case("workload_avg", *workload_avg())
     write_case("workload_p1", *workload_p1())
+    write_case("workload_pause", *workload_pause())
     write_case("dr3_intact", *dr3(False))
     write_case("dr3_broken", *dr3(True), error=True)
+    write_case("dr3_lane2", *dr3(True, 2, 0), error=True)
     write_case("gaps_n8", *gaps_case(8, 81, [1, 2, 3, 7, 0], 3))
     write_case("gaps_n32", *gaps_case(32, 83, [7, 3, 2, 1, 4], 1))
     write_case("n512", *sized_case(512, 2, 1, 91))
     write_case("n8", *sized_case(8, 2, 3, 93))
     write_case("r256", *r256())
+    write_case("shift8", *shift_case(8, 32, 16, 3, 101, 20000))
+    write_case("shift15", *shift_case(15, 8, 256, 2, 103, 30000))
+    write_case("record_sat", *record_saturation())
     write_case("pure_gain", *pure_gain())
     write_case("floor_r1", *floor_r1())
     write_case("floor_r256", *floor_r256())

@@ -52,7 +52,12 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the scan chains by location after placement, and the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "mda_rotator"
+text = ["12: arctangent", "13: arctangent", "14: arctangent", "15: arctangent"]
+reason = "the arctangents of iterations 12 to 15 are read only when ROT_ITERATIONS is above 12, and the package sets it to 12"

@@ -50,7 +50,28 @@ gds = "build/lane/results/ihp-sg13g2/mda_lane/base/6_final.gds"
 lib = { slow = "build/top/lane_abstract/mda_lane_slow.lib", typical = "build/top/lane_abstract/mda_lane_typ.lib", fast = "build/top/lane_abstract/mda_lane_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the scan chains by location after placement, and the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "mda_rotator"
+text = ["12: arctangent", "13: arctangent", "14: arctangent", "15: arctangent"]
+reason = "the arctangents of iterations 12 to 15 are read only when ROT_ITERATIONS is above 12, and the package sets it to 12"
+
+[[coverage.exclude]]
+module = "mda_axi_regs"
+text = ["default: state <= PORT_IDLE"]
+reason = "the port state has five codes in three bits, and no input leads to the three unused codes"
+
+[[coverage.exclude]]
+module = "mda_core_ctrl"
+text = ["default: state <= WINDOW_IDLE"]
+reason = "the window state has three codes in two bits, and no input leads to the unused code"
+
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+patch = "tests/faults/latency_short_broadcast.patch"
+command = "make latency"
+says = "LATENCY FAIL"

@@ -44,6 +44,7 @@ module mda_top_tb;
   localparam int AXI_TIMEOUT    = 2000;            // axi_clk cycles for one transfer
   localparam int CORE_RESET_MIN = 8;               // clk cycles
   localparam int AXI_RESET_MIN  = 4;               // axi_clk cycles
+  localparam int IDLE_WINDOW    = 1600;            // clk cycles of each idle-power window
 
   // CLOCKS AND RESETS
   logic    clk;
@@ -243,12 +244,14 @@ module mda_top_tb;
   // bready and rready stay high, so a response is taken in the cycle in which it appears. A response
   // that no transfer waits for, or that comes twice, is a fault of the slave.
   bit judge_axi /*verilator public_flat_rw*/;
+  int ready_delay /*verilator public_flat_rw*/;       // axi_clk cycles that bready and rready hold a response back
   bit write_pending /*verilator public_flat_rw*/;
   bit read_pending /*verilator public_flat_rw*/;
   int transfer_cycles /*verilator public_flat_rw*/;  // axi_clk cycles of the last transfer
 
   initial begin
     judge_axi = 1'b0;
+    ready_delay = 0;
     write_pending = 1'b0;
     read_pending = 1'b0;
   end
@@ -297,6 +300,11 @@ module mda_top_tb;
     bit address_and_data;
     bit read_accepted;
     int cycle;
+    int b_held;
+    int r_held;
+    logic [1:0]  held_bresp;
+    logic [1:0]  held_rresp;
+    logic [31:0] held_rdata;
 
     aw_done = !do_write;
     w_done = !do_write;
@@ -308,6 +316,8 @@ module mda_top_tb;
     read_data = 32'h0;
     reset_hit = 1'b0;
     cycle = 0;
+    b_held = 0;
+    r_held = 0;
 
     to_axi_drive_point();
     while (axi_rst_n !== 1'b1) begin
@@ -316,6 +326,8 @@ module mda_top_tb;
     end
     write_pending = do_write;
     read_pending = do_read;
+    s_axi_bready = ready_delay == 0;
+    s_axi_rready = ready_delay == 0;
 
     while (!(b_done && r_done)) begin
       if (!aw_done && cycle >= aw_delay) begin
@@ -342,6 +354,8 @@ module mda_top_tb;
         s_axi_arvalid = 1'b0;
         write_pending = 1'b0;
         read_pending = 1'b0;
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
         reset_hit = 1'b1;
         transfer_cycles = cycle;
         if (trace_axi)
@@ -352,18 +366,42 @@ module mda_top_tb;
 
       address_and_data = aw_done && w_done;
       read_accepted = ar_done;
+      // A response held back by bready or rready must stay as it is until taken
       if (!b_done && s_axi_bvalid === 1'b1) begin
         if (!address_and_data)
           fail($sformatf("write response to 0x%04h before its address and data were taken", write_address));
-        b_done = 1'b1;
-        write_response = s_axi_bresp;
+        if (b_held > 0 && s_axi_bresp !== held_bresp)
+          fail($sformatf("write response to 0x%04h changed while bready was low", write_address));
+        if (s_axi_bready) begin
+          b_done = 1'b1;
+          write_response = s_axi_bresp;
+        end
+        else begin
+          held_bresp = s_axi_bresp;
+          b_held++;
+        end
+      end
+      else if (!b_done && b_held > 0) begin
+        fail($sformatf("write response to 0x%04h withdrawn while bready was low", write_address));
       end
       if (!r_done && s_axi_rvalid === 1'b1) begin
         if (!read_accepted)
           fail($sformatf("read response from 0x%04h before its address was taken", read_address));
-        r_done = 1'b1;
-        read_response = s_axi_rresp;
-        read_data = s_axi_rdata;
+        if (r_held > 0 && (s_axi_rresp !== held_rresp || s_axi_rdata !== held_rdata))
+          fail($sformatf("read response from 0x%04h changed while rready was low", read_address));
+        if (s_axi_rready) begin
+          r_done = 1'b1;
+          read_response = s_axi_rresp;
+          read_data = s_axi_rdata;
+        end
+        else begin
+          held_rresp = s_axi_rresp;
+          held_rdata = s_axi_rdata;
+          r_held++;
+        end
+      end
+      else if (!r_done && r_held > 0) begin
+        fail($sformatf("read response from 0x%04h withdrawn while rready was low", read_address));
       end
       if (!aw_done && s_axi_awvalid && s_axi_awready === 1'b1)
         aw_done = 1'b1;
@@ -384,6 +422,10 @@ module mda_top_tb;
         write_pending = 1'b0;
       if (r_done)
         read_pending = 1'b0;
+      if (b_held >= ready_delay)
+        s_axi_bready = 1'b1;
+      if (r_held >= ready_delay)
+        s_axi_rready = 1'b1;
 
       if (cycle > AXI_TIMEOUT) begin
         fail($sformatf("transfer hangs (write %0b 0x%04h, read %0b 0x%04h)", do_write, write_address,
@@ -462,7 +504,7 @@ module mda_top_tb;
   class bench;
 
     // CASE VECTORS
-    logic [31:0] meta [0:7];
+    logic [31:0] meta [0:15];
     logic [31:0] settings_words [0:127];
     logic [33:0] stream_words [0:4*MAX_CYCLES-1];
     logic [63:0] expect_bank [0:MAX_WORDS-1];
@@ -479,6 +521,7 @@ module mda_top_tb;
     bit          case_has_result;
     bit          case_error;
     logic [5:0]  case_error_mask;
+    logic [5:0]  case_error_allowed;
 
     // STREAM PLAYBACK
     logic [33:0] play_words [0:4*MAX_PLAY-1];
@@ -604,7 +647,7 @@ module mda_top_tb;
         fail($sformatf("case %s has no meta.hex", name));
         return;
       end
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < 16; i++)
         meta[i] = 32'h0;
       $readmemh({folder, "meta.hex"}, meta);
       $readmemh({folder, "settings.hex"}, settings_words);
@@ -617,6 +660,7 @@ module mda_top_tb;
       case_has_result = meta[5][0];
       case_error = meta[6][0];
       case_error_mask = meta[7][5:0];
+      case_error_allowed = meta[8][5:0];
       if (case_cycles > MAX_CYCLES || case_bins > 512 || case_bins < 8)
         fail($sformatf("case %s: %0d cycles, N = %0d does not fit the bench", name, case_cycles, case_bins));
       if (!case_error) begin
@@ -911,6 +955,9 @@ module mda_top_tb;
         fail($sformatf("%s: STATUS 0x%08h, expected CORE_READY and ERROR alone in [7:0]", what, status));
       if ((flags & case_error_mask) != case_error_mask)
         fail($sformatf("%s: error bits [13:8] are 0x%02h, expected at least 0x%02h", what, flags, case_error_mask));
+      if ((flags & ~case_error_allowed) != 6'h0)
+        fail($sformatf("%s: error bits [13:8] are 0x%02h, only 0x%02h can follow from the breach", what, flags,
+                       case_error_allowed));
       write_expect(ADDR_CMD, CMD_RESULT, SLVERR, {what, " RESULT after ERROR"});
       write_ok(ADDR_IRQ_STATUS, 32'h2, what);
       expect_irq_level(1'b0, {what, " after IRQ_STATUS clear"});
@@ -1067,12 +1114,16 @@ module mda_top_tb;
 
     // Streams of random bins with the loaded case's settings and framing. They leave every accumulator,
     // autospectrum and bank word of those bins in a state that the next measurement must overwrite.
-    task automatic run_random_fill(input string what);
-      build_play(0, -1, 0);
+    function automatic void randomize_play();
       for (int o = 0; o < play_length; o++)
         for (int lane = 0; lane < LANES; lane++)
           if (play_words[4 * o + lane][33])
             play_words[4 * o + lane][31:0] = 32'($random(seed));
+    endfunction
+
+    task automatic run_random_fill(input string what);
+      build_play(0, -1, 0);
+      randomize_play();
       start_measurement(what);
       start_play();
       wait_play();
@@ -1140,7 +1191,7 @@ module mda_top_tb;
         // Idle after DONE, registers programmed and no bus traffic
         if (m == 0) begin
           $display("FIGURE idle_done_start_ns %0.3f", $realtime);
-          repeat (2000) @(posedge clk);
+          repeat (IDLE_WINDOW) @(posedge clk);
           $display("FIGURE idle_done_end_ns %0.3f", $realtime);
         end
 
@@ -1164,7 +1215,7 @@ module mda_top_tb;
       start_measurement("armed window");
       read_expect(ADDR_STATUS, ST_READY | ST_ARMED, "armed window STATUS");
       $display("FIGURE idle_armed_start_ns %0.3f", $realtime);
-      repeat (2000) @(posedge clk);
+      repeat (IDLE_WINDOW) @(posedge clk);
       $display("FIGURE idle_armed_end_ns %0.3f", $realtime);
       read_expect(ADDR_STATUS, ST_READY | ST_ARMED, "armed window STATUS after the wait");
       write_ok(ADDR_CMD, CMD_ABORT, "armed window ABORT");
@@ -1175,11 +1226,12 @@ module mda_top_tb;
       if (irq !== 1'b0)
         fail("armed window: ABORTED raised an interrupt");
 
-      // Long pause between two periods of a running measurement
-      load_case("workload_p1");
+      // Long pause between two periods of a running measurement. A short measurement carries it, because
+      // only the pause itself is measured.
+      load_case("workload_pause");
       program_case();
       middle = case_periods * case_records / 2 - 1;
-      build_play(0, middle, 2000);
+      build_play(0, middle, IDLE_WINDOW);
       start_measurement("pause window");
       start_play();
       wait_play();
@@ -1281,6 +1333,17 @@ module mda_top_tb;
       axi_transfer(1'b1, ADDR_FLOOR, 32'h1234_5678, 4'hF, 0, 4, 1'b0, 16'h0, 0, write_response, read_response, value,
                  reset_hit);
       read_expect(ADDR_FLOOR, 32'h1234_5678, "FLOOR written address before data");
+
+      // Responses held back by bready and rready, from the register file and from the core
+      ready_delay = 3;
+      write_ok(ADDR_FLOOR, 32'h00C0_FFEE, "FLOOR with bready low");
+      read_expect(ADDR_FLOOR, 32'h00C0_FFEE, "FLOOR with rready low");
+      write_expect(16'h0014, 32'h0, SLVERR, "unmapped write with bready low");
+      read_refused(16'h0018, "unmapped read with rready low");
+      write_ok(ADDR_IRQ_STATUS, 32'h7, "IRQ_STATUS write with bready low");
+      read_expect(ADDR_ID, ID_VALUE, "ID with rready low");
+      ready_delay = 0;
+      read_expect(ADDR_FLOOR, 32'h00C0_FFEE, "FLOOR after held responses");
 
       // Read and write presented in one cycle: the write is served first
       for (int i = 0; i < 4; i++) begin
@@ -1451,6 +1514,9 @@ module mda_top_tb;
       run_case("n8", 3, 1'b0);
       run_case("pure_gain", 5, 1'b0);
       run_case("gaps_n32", 2, 1'b0);
+
+      // With P = 1 every period ends a record, so gaps of odd length move the updates' bin parity
+      run_case("workload_p1", 3, 1'b0);
     endtask
 
     // TEST: SIZES AND SATURATION
@@ -1459,6 +1525,11 @@ module mda_top_tb;
       bring_up();
       run_case("n8", 0, 1'b1);
       run_case("r256", 0, 1'b1);
+
+      // Averaging shifts of 8 and 15, and record-end values saturated on both sides
+      run_case("shift8", 0, 1'b1);
+      run_case("shift15", 1, 1'b1);
+      run_case("record_sat", 0, 1'b1);
 
       // START, RESULT and windows are refused while the result pass runs
       run_case("n512", 0, 1'b0);
@@ -1538,16 +1609,22 @@ module mda_top_tb;
       if (irq !== 1'b0)
         fail("dr3_broken: irq still high");
       run_case("dr3_intact", 0, 1'b1);
+      run_case("dr3_lane2", 0, 1'b0);
       run_case("late_lane", 0, 1'b0);
       run_case("long_period", 0, 1'b0);
 
       // Breaches built from an intact case: a lane one cycle late from period 2 on, a lane that misses
-      // period 3, tlast on bin 3, and tvalid low inside period 0
-      for (int breach = 0; breach < 4; breach++) begin
+      // period 3, tlast on bin 3, tvalid low inside period 0, and a lane two cycles late from period 2. A
+      // late lane breaks no framing rule, so only ALIGN_ERR and BANK_ERR may be set. The last breach lets
+      // two lanes' updates meet in one bank while the pipelines drain.
+      for (int breach = 0; breach < 5; breach++) begin
         string what;
         int    at;
+        int    lane;
         what = breach == 0 ? "n8 lane 2 one cycle late from period 2" : breach == 1 ? "n8 lane 3 misses period 3" :
-               breach == 2 ? "n8 lane 0 tlast on bin 3" : "n8 lane 1 tvalid low in period 0";
+               breach == 2 ? "n8 lane 0 tlast on bin 3" : breach == 3 ? "n8 lane 1 tvalid low in period 0" :
+               "n8 lane 2 two cycles late from period 2";
+        lane = breach == 0 ? 2 : breach == 1 ? 3 : breach == 2 ? 0 : breach == 3 ? 1 : 2;
         load_case("n8");
         program_case();
         build_play(0, -1, 0);
@@ -1559,12 +1636,14 @@ module mda_top_tb;
               play_words[4 * (at + k) + 3] = 34'h0;
           end
           2: play_words[4 * find_bin(0, 1, 3)][32] = 1'b1;
-          default: delay_lane(1, find_bin(1, 0, 5), 1);
+          3: delay_lane(1, find_bin(1, 0, 5), 1);
+          default: delay_lane(2, find_bin(2, 2, 0), 2);
         endcase
-        if (find_bin(breach == 0 ? 2 : breach == 1 ? 3 : breach == 2 ? 0 : 1, 3, 0) < 0)
+        if (find_bin(lane, 3, 0) < 0)
           fail($sformatf("%s: the stream has no period 3", what));
         case_error = 1'b1;
-        case_error_mask = breach == 0 ? 6'h10 : breach == 1 ? 6'h10 : breach == 2 ? 6'h01 : 6'h02;
+        case_error_mask = breach == 2 ? 6'h01 : breach == 3 ? 6'h02 : 6'h10;
+        case_error_allowed = breach == 2 ? 6'h11 : breach == 3 ? 6'h12 : 6'h30;
         start_measurement(what);
         start_play();
         finish_error(what);
@@ -1745,6 +1824,19 @@ module mda_top_tb;
           first_access_after_core_reset(kind, phase);
       check_windows("n8 after core resets while idle");
 
+      // rst_n while armed: the lanes forget START, so later streams change no word
+      start_measurement("n8 core reset while armed");
+      read_expect(ADDR_STATUS, ST_READY | ST_ARMED, "n8 core reset while armed");
+      pulse_core_reset(CORE_RESET_MIN);
+      wait_core_ready("n8 core reset while armed");
+      build_play(0, -1, 0);
+      randomize_play();
+      start_play();
+      while (play_busy)
+        expect_no_run(1, "streams after a core reset while armed");
+      expect_no_run(8, "streams after a core reset while armed");
+      check_windows("n8 after streams that followed a core reset while armed");
+
       // rst_n in each clk cycle of a window read, which covers both phases
       @(posedge axi_clk);
       read_ok(asp_address(1, 2), data, "window read length");
@@ -1835,6 +1927,78 @@ module mda_top_tb;
       // Recovery
       run_case("gaps_n8", 0, 1'b1);
       read_ok(ADDR_STATUS, status, "final");
+
+      test_mode_resets();
+    endtask
+
+    // Both resets act straight from the pins in test_mode. They are released 1 ns after a clk edge, so
+    // no flop sees its reset end at a clock edge.
+    task automatic test_mode_resets();
+      logic [31:0] data;
+      logic [1:0]  response;
+      to_clk_drive_point();
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      test_mode = 1'b1;
+      repeat (CORE_RESET_MIN) @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      wait_first_axi_edge();
+      read_register(ADDR_STATUS, data, response);
+      if (response !== OKAY || data !== ST_READY)
+        fail($sformatf("test_mode: STATUS in the first axi_clk cycle after the resets: %02b 0x%08h", response, data));
+      read_expect(ADDR_BINS, 32'd512, "test_mode BINS after the register reset");
+      run_case("n8", 0, 1'b1);
+
+      // Every lane's sts_ready is a register, so CORE_READY cannot be seen at the first clk edge after rst_n
+      // rises even with the synchronizers bypassed. The STATUS read below takes its data at that edge.
+      to_clk_drive_point();
+      rst_n = 1'b0;
+      repeat (CORE_RESET_MIN) @(posedge clk);
+      wait_first_axi_edge();
+      fork
+        read_register(ADDR_STATUS, data, response);
+        begin
+          #(3 * period_ps / 1000.0 + SKEW_NS);
+          rst_n = 1'b1;
+        end
+      join
+      if (response !== OKAY || data !== 32'h0)
+        fail($sformatf("test_mode: STATUS taken at the first clk edge after rst_n: %02b 0x%08h", response, data));
+      read_expect(ADDR_STATUS, ST_READY, "test_mode STATUS one axi_clk cycle later");
+
+      // rst_n alone in mid-measurement
+      load_case("gaps_n32");
+      program_case();
+      build_play(0, -1, 0);
+      start_measurement("test_mode core reset");
+      start_play();
+      wait_play_cycle(120);
+      pulse_core_reset(CORE_RESET_MIN);
+      wait_first_axi_edge();
+      read_register(ADDR_STATUS, data, response);
+      if (response !== OKAY || data !== ST_READY)
+        fail($sformatf("test_mode: STATUS right after a core reset: %02b 0x%08h", response, data));
+      while (play_busy)
+        expect_no_run(1, "test_mode streams after a core reset");
+      read_expect(ADDR_BINS, 32'd32, "test_mode settings kept over a core reset");
+      write_expect(ADDR_CMD, CMD_RESULT, SLVERR, "test_mode RESULT after a core reset");
+
+      // axi_rst_n alone in mid-measurement
+      build_play(0, -1, 0);
+      start_measurement("test_mode register reset");
+      start_play();
+      wait_play_cycle(100);
+      align_phase(1);
+      pulse_axi_reset(AXI_RESET_MIN);
+      wait_first_axi_edge();
+      read_expect(ADDR_IRQ_ENABLE, 32'h0, "test_mode IRQ_ENABLE after a register reset");
+      write_ok(ADDR_IRQ_ENABLE, 32'h7, "test_mode register reset");
+      wait_play();
+      finish_done("test_mode register reset");
+      check_windows("test_mode register reset");
+      run_result("test_mode register reset");
     endtask
 
     // STATUS polling while the register domain is reset. Each read that ends must show a sane state.
@@ -2103,6 +2267,8 @@ module mda_top_tb;
 
     repeat (8) @(posedge clk);
     $display("test %s finished after %0d clk cycles", test_name, clk_cycles);
+    if (test_name == "workload")
+      $display("FIGURE cycles %0d", clk_cycles);
     if (error_count != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, error_count);
       $error("%0d errors", error_count);
