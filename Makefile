@@ -7,7 +7,7 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all model cases cases-check bench mutants coverage latency early early-ci floorplan-check ci signoff clean
+.PHONY: function all model cases cases-check bench mutants coverage latency early early-ci floorplan-check ci signoff clean
 
 all: bench latency
 
@@ -28,6 +28,10 @@ bench:
 
 mutants:
 	signoff run signoff/mda_top.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+function:
+	signoff run signoff/mda_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
+	signoff run signoff/mda_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_lane
 
 coverage:
 	signoff run signoff/mda_top.toml --only coverage --out build/signoff/coverage

@@ -22,7 +22,7 @@ step() {
 }
 
 # The function checks run beside the flow, each with its own log.
-(make mutants > build/ci_function.log 2>&1; echo $? > build/ci_function.rc) &
+(make function > build/ci_function.log 2>&1; echo $? > build/ci_function.rc) &
 function_job=$!
 
 step model make model
@@ -33,7 +33,7 @@ step early make early-ci
 step top-floorplan make top-check-floorplan
 
 wait "$function_job"
-echo "=== function: make mutants"
+echo "=== function: make function"
 tail -40 build/ci_function.log
 if [ "$(cat build/ci_function.rc 2>/dev/null)" = "0" ]; then
   passed=$((passed + 1))
