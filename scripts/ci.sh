@@ -28,6 +28,7 @@ function_job=$!
 step model make model
 step cases make cases-check
 step latency make latency
+step fourstate make fourstate
 step lane-flow make lane-ci
 step early make early-ci
 step top-floorplan make top-check-floorplan
