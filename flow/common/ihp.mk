@@ -48,9 +48,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree as well.
+# Liberty's fanout limit of 8 binds the tree as well. The H-tree puts no buffer on branches shorter
+# than the buffer distance, so a compact group of 60 flops got one buffer driving 16 leaves:
+# branching-point buffers keep every tree net within 8. CTS_ARGS replaces the single settings.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_BRANCH_DISTANCE = 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -branching_point_buffers_distance $(CTS_BRANCH_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

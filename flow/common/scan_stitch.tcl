@@ -102,7 +102,8 @@ for {set band 0} {$band < $chains} {incr band} {
     incr index
   }
 
-  # tail: the scan_out port, or the input of the port buffer in front of it
+  # tail: the input of the port buffer in front of the scan_out port. A port that the RTL tied
+  # low has no buffer yet, and gets one here, because the last flop also drives logic.
   set bterm [lindex $outputs $chain]
   set port_net [$bterm getNet]
   set driver ""
@@ -119,7 +120,16 @@ for {set band 0} {$band < $chains} {incr band} {
   } else {
     set constant $port_net
     $bterm disconnect
-    $bterm connect $net
+    lassign $::env(SCAN_OUT_BUFFER) buffer_cell buffer_in buffer_out
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "scan_out_buffer$chain"]
+    lassign [pin_center $bterm] x y
+    $buffer setLocation [expr {min(max($x, [$die xMin]), [$die xMax] - [[$buffer getMaster] getWidth])}] \
+      [expr {min(max($y, [$die yMin]), [$die yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm $buffer_in] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port$chain"]
+    [$buffer findITerm $buffer_out] connect $port_net
+    $bterm connect $port_net
   }
 
   # The constant that drove the port before goes, with its tie cell.

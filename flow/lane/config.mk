@@ -22,6 +22,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export FLOW_TEST_CONTROLS_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
+# WIRE PARASITICS
+# Estimates at every stage use values fitted to the extraction rules (layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
+
 # LIMITS
 export LIMITS_FILE = $(PROJECT_ROOT)/signoff/mda_lane.limits.toml
 
@@ -48,8 +52,20 @@ export SRAM_ORDER = *u_sum_low.* *u_sum_high.* *u_autospectrum.*
 # SCAN
 export SCAN_CHAINS = 4
 export SCAN_NO_TAIL = u_reset_sync.stages?\[0?\]*
+export SCAN_OUT_BUFFER = sg13g2_buf_1 A X
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# REPAIR
+# The address nets to the two accumulator SRAMs run along both macros' pin edges, where the
+# extracted capacitance came out 1.8 times the estimate. Repair aims 40% inside the slew limit
+# and 20% inside the capacitance limit, so that both hold at the slow corner's maximum RC.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_DIR)/pre_global_route.tcl
+export EDGE_DIODE_CELL = sg13g2_antennanp

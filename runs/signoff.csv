@@ -1,0 +1,23 @@
+name,figure,value
+mda_lane,bench_busy_end_ns,38272
+mda_lane,bench_busy_start_ns,2657.32
+mda_lane,bench_cycles,47332
+mda_lane,bench_idle_armed_end_ns,295721
+mda_lane,bench_idle_armed_start_ns,281810
+mda_lane,bench_idle_done_end_ns,53078.6
+mda_lane,bench_idle_done_start_ns,39166.6
+mda_lane,bench_idle_pause_end_ns,314547
+mda_lane,bench_idle_pause_start_ns,300635
+mda_lane,bench_throughput_mbins_s,460.03
+mda_lane,cell_area_um2,392204
+mda_lane,core_area_um2,1.41862e+06
+mda_lane,die_area_um2,1.43998e+06
+mda_lane,excepted_endpoints,0
+mda_lane,exceptions,4
+mda_lane,hold_slack_ns,0.03153
+mda_lane,period_ns,8.695
+mda_lane,power_mw,8.6278
+mda_lane,setup_slack_ns,0.177732
+mda_lane,synth_cells,34480
+mda_lane,timed_endpoints,11130
+mda_lane,wire_length_um,955060
