@@ -51,3 +51,36 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - 504,802
      - top_trial_place.rst
+   * - lane-build-1
+     - mda_lane
+     - 12 iterations, stock wire parasitics
+     - sign-off (SIGNOFF FAIL)
+     - +0.057
+     - 0
+     - -0.339 (slow)
+     - 0
+     - 0
+     - 394,409
+     - lane_first_pass.rst
+   * - lane-build-2
+     - mda_lane
+     - fitted wire parasitics
+     - sign-off (SIGNOFF FAIL, slew)
+     - --
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - lane_first_pass.rst
+   * - lane-build-3
+     - mda_lane
+     - 8c1a25e, slew margin
+     - sign-off (SIGNOFF PASS)
+     - +0.178
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 392,204
+     - lane_first_pass.rst
