@@ -397,3 +397,10 @@ Every lane port except the stream is registered on both sides, and the top's reg
      - 24 ns (60% of 40 ns)
 
 ``rst_n`` of the lane is the top's synchronized reset and is timed as a synchronous input.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6faf488, where ``ROT_ITERATIONS`` was set to 12. The lane's outline is fixed at 1,840.32 x
+782.46 um (core 1,830.72 x 774.90 um, 51.85% at the trial netlist) and the die at 4,721.28 x 1,666.98 um. After freeze an RTL
+change needs a reason from a report, a review or a failing test, and is recorded with that reason.

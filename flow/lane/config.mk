@@ -33,11 +33,14 @@ export LIMITS_FILE = $(PROJECT_ROOT)/signoff/mda_lane.limits.toml
 export POST_SYNTH_TCL = $(FLOW_COMMON)/post_synth.tcl
 
 # FLOORPLAN
-# The outline is sized after synthesis from the netlist's area (outline.py).
+# The outline was sized from the trial netlist at 52% (outline.py, which still writes its figures to
+# outline.mk after every synthesis) and is fixed at RTL freeze. The floorplan check holds the
+# utilization to 52% within the tolerance.
 export OUTLINE_WIDTH = 1840.32
 export OUTLINE_UTILIZATION = 52
 export UTILIZATION_TOLERANCE = 1.5
--include $(WORK_HOME)/outline.mk
+export DIE_AREA = 0 0 1840.32 782.46
+export CORE_AREA = 4.80 3.78 1835.52 778.68
 export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_replace.tcl
 export POST_FLOORPLAN_TCL = $(LANE_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
