@@ -31,3 +31,74 @@ fourstate-netlist:
 idle-ratio:
 	$(PYTHON) scripts/idle_ratio.py --top-netlist $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
 	  --sdc $(CHECK_TOP_SDC) $(CHECK_PARASITICS) --work build/checks/idle_ratio_$(CHECK_STAGE) $(IDLE_RATIO_OPTIONS)
+
+# SIGN-OFF LEVEL FILES
+# The sign-off run's netlist is read unless the flow's database is newer.
+CHECK_LANE_SIGNOFF ?= $(CURDIR)/build/signoff/mda_lane_full
+CHECK_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/mda_top_full
+CHECK2_WORK = $(CURDIR)/build/checks2
+signoff_netlist = $(shell if [ -f $(1)/layout/final.v ] && ! [ $(2)/6_final.odb -nt $(1)/layout/final.v ]; \
+  then echo $(1)/layout/final.v; else echo $(2)/6_final.v; fi)
+CHECK2_LANE_NETLIST ?= $(call signoff_netlist,$(CHECK_LANE_SIGNOFF),$(CHECK_LANE_RESULTS))
+CHECK2_TOP_NETLIST ?= $(call signoff_netlist,$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_RESULTS))
+LEVEL_FILES = LANE_SIGNOFF=$(CHECK_LANE_SIGNOFF) LANE_RESULTS=$(CHECK_LANE_RESULTS) \
+  TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) TOP_RESULTS=$(CHECK_TOP_RESULTS) SDC_DIR=$(CURDIR)/constraints
+
+.PHONY: flat-timing scan-shift clock-tree tm2-spacing ir-total
+
+# Flat timing of the top with the lane netlists, one sta session a mode and corner, two threads each.
+# FLAT_TRIAL_TOP_NETLIST times an unfinished top without its parasitics, and then never passes.
+FLAT_TIMING_WORK = $(CHECK2_WORK)/flat_timing
+flat-timing:
+	@mkdir -p $(FLAT_TIMING_WORK) && rm -f $(FLAT_TIMING_WORK)/*.summary $(FLAT_TIMING_WORK)/*.rc
+	@for mode in func shift; do for corner in slow fast; do \
+	  ( env $(addprefix FLAT_,$(LEVEL_FILES)) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_REPORT_DIR=$(FLAT_TIMING_WORK) FLAT_TRIAL_TOP_NETLIST=$(FLAT_TRIAL_TOP_NETLIST) \
+	    sta -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(FLAT_TIMING_WORK)/$${mode}_$${corner}.log 2>&1; \
+	    echo $$? > $(FLAT_TIMING_WORK)/$${mode}_$${corner}.rc ) & \
+	done; done; wait
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  session=$(FLAT_TIMING_WORK)/$${mode}_$${corner}; \
+	  grep -h '^\(note\|lane:\|top:\|cells:\)' $$session.log; \
+	  cat $$session.summary 2>/dev/null; grep -h '^FLAT TIMING' $$session.log; \
+	  [ "$$(cat $$session.rc)" = 0 ] && grep -q '^FLAT TIMING PASS' $$session.log || status=1; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL, see $(FLAT_TIMING_WORK)"; fi; \
+	exit $$status
+
+# Scan shift through every chain of the lane and of the top. SCAN_SHIFT_OPTIONS=--fault feeds the
+# deliberate bad input, SCAN_SHIFT_TOP= leaves the top out.
+SCAN_SHIFT_TOP ?= --top-netlist $(CHECK2_TOP_NETLIST)
+scan-shift:
+	$(PYTHON) scripts/sim_scan.py --lane-netlist $(CHECK2_LANE_NETLIST) $(SCAN_SHIFT_TOP) \
+	  --work $(CHECK2_WORK)/scan_shift $(SCAN_SHIFT_OPTIONS)
+
+# Clock tree latency, skew and slew at every corner and mode. CLOCK_TREE_TEST_LIMIT imposes a clock
+# path transition limit, the deliberate bad input. CLOCK_TRIAL_TOP_NETLIST reads an unfinished top
+# without its parasitics, and then never passes.
+CLOCK_TREE_LEVELS ?= lane top
+CLOCK_TREE_WORK = $(CHECK2_WORK)/clock_tree
+clock-tree:
+	@mkdir -p $(CLOCK_TREE_WORK) && rm -f $(CLOCK_TREE_WORK)/*.summary
+	@status=0; for level in $(CLOCK_TREE_LEVELS); do for mode in func shift; do for corner in slow typ fast; do \
+	  session=$(CLOCK_TREE_WORK)/$${level}_$${mode}_$${corner}; \
+	  env $(addprefix CLOCK_,$(LEVEL_FILES)) CLOCK_LEVEL=$$level CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT_DIR=$(CLOCK_TREE_WORK) CLOCK_TEST_MAX_TRANSITION=$(CLOCK_TREE_TEST_LIMIT) \
+    CLOCK_TRIAL_TOP_NETLIST=$(CLOCK_TRIAL_TOP_NETLIST) \
+	    sta -no_splash -threads 4 -exit scripts/clock_tree.tcl > $$session.log 2>&1 || status=1; \
+	  grep -h '^\(note\|deliberate\)' $$session.log; cat $$session.summary 2>/dev/null; \
+	  grep -h '^CLOCK TREE' $$session.log; grep -q '^CLOCK TREE PASS' $$session.log || status=1; \
+	done; done; done; \
+	if [ $$status = 0 ]; then echo "CLOCK TREE PASS"; else echo "CLOCK TREE FAIL, see $(CLOCK_TREE_WORK)"; fi; \
+	exit $$status
+
+# Wide TopMetal2 spacing on the top's GDS. TM2_SPACING_OPTIONS=--synthetic checks a layout with one
+# violation instead.
+tm2-spacing:
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECK_TOP_RESULTS)/6_final.gds --work $(CHECK2_WORK)/tm2_spacing \
+	  $(TM2_SPACING_OPTIONS)
+
+# Static IR drop of both levels added per rail. IR_TOTAL_OPTIONS=--test-drop feeds a bad input.
+ir-total:
+	$(PYTHON) scripts/ir_total.py --lane $(CHECK_LANE_SIGNOFF)/report.json --top $(CHECK_TOP_SIGNOFF)/report.json \
+	  $(IR_TOTAL_OPTIONS)

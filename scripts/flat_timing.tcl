@@ -1,0 +1,203 @@
+set mode $env(FLAT_MODE)
+set corner $env(FLAT_CORNER)
+set report_dir $env(FLAT_REPORT_DIR)
+file mkdir $report_dir
+set session ${mode}_$corner
+set failures {}
+
+proc fail_now {message} {
+  puts "FLAT TIMING FAIL $::session: $message"
+  exit 1
+}
+
+proc require {path what} {
+  if {$path eq "" || ![file isfile $path]} { fail_now "missing $what ($path)" }
+}
+
+# CORNER
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corners $corner]} { fail_now "unknown corner $corner" }
+lassign [dict get $corners $corner] cell_corner sram_corner
+
+# LEVEL FILES
+# The sign-off run's netlist and per-corner parasitics are preferred. The flow's own files serve
+# when no sign-off output exists or when it is older than the flow's database, and then carry one
+# nominal extraction for every corner.
+proc level_files {label signoff results corner_name} {
+  set netlist $signoff/layout/final.v
+  set spef $signoff/parasitics/$corner_name.spef
+  set database $results/6_final.odb
+  if {$signoff ne "" && [file isfile $netlist] && [file isfile $spef]} {
+    if {![file isfile $database] || [file mtime $database] <= [file mtime $netlist]} {
+      return [list $netlist $spef "sign-off"]
+    }
+    puts "note: $label sign-off output is older than $database, the flow's files are read"
+  } elseif {$signoff ne ""} {
+    puts "note: no $label sign-off netlist and $corner_name parasitics in $signoff, the flow's files are read"
+  }
+  return [list $results/6_final.v $results/6_final.spef "flow"]
+}
+
+lassign [level_files lane $env(FLAT_LANE_SIGNOFF) $env(FLAT_LANE_RESULTS) $cell_corner] \
+  lane_netlist lane_spef lane_source
+lassign [level_files top $env(FLAT_TOP_SIGNOFF) $env(FLAT_TOP_RESULTS) $cell_corner] \
+  top_netlist top_spef top_source
+
+# A trial names its own top netlist and may leave out the top's parasitics. Its verdict is never
+# a pass.
+set trial [expr {[info exists env(FLAT_TRIAL_TOP_NETLIST)] && $env(FLAT_TRIAL_TOP_NETLIST) ne ""}]
+if {$trial} {
+  set top_netlist $env(FLAT_TRIAL_TOP_NETLIST)
+  set top_spef ""
+  set top_source "trial"
+  lappend failures "trial run on $top_netlist without top parasitics"
+}
+
+require $lane_netlist "lane netlist"
+require $lane_spef "lane parasitics"
+require $top_netlist "top netlist"
+if {!$trial} { require $top_spef "top parasitics" }
+set sdc $env(FLAT_SDC_DIR)/mda_top_$mode.sdc
+require $sdc "top constraints"
+puts "lane: $lane_netlist $lane_spef ($lane_source)"
+puts "top: $top_netlist $top_spef ($top_source)"
+
+# LIBRARIES
+# Cells are read from the flow platform's copy of the kit's Liberty, which the flow and sign-off
+# time with. FLAT_CELL_LIBRARY_DIR can point at the kit's own later revision instead.
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+if {[info exists env(FLAT_CELL_LIBRARY_DIR)] && $env(FLAT_CELL_LIBRARY_DIR) ne ""} {
+  set cell_dir $env(FLAT_CELL_LIBRARY_DIR)
+}
+require $cell_dir/sg13g2_stdcell_$cell_corner.lib "cell Liberty"
+puts "cells: $cell_dir/sg13g2_stdcell_$cell_corner.lib"
+read_liberty $cell_dir/sg13g2_stdcell_$cell_corner.lib
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+}
+
+# DESIGN
+read_verilog $lane_netlist
+read_verilog $top_netlist
+if {![link_design mda_top]} { fail_now "mda_top does not link" }
+set lanes [get_cells -quiet {u_lane0 u_lane1 u_lane2 u_lane3}]
+if {[llength $lanes] != 4} { fail_now "found [llength $lanes] of the four lane instances" }
+foreach lane $lanes {
+  if {[get_property $lane ref_name] ne "mda_lane"} { fail_now "[get_full_name $lane] is no mda_lane" }
+}
+
+# PARASITICS
+if {!$trial} {
+  read_spef $top_spef
+}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  read_spef -path $lane $lane_spef
+}
+
+# CONSTRAINTS
+# Clocks are propagated before the SDC's port budgets ask for the mean register arrival.
+set ::clock_tree_built 1
+if {[catch {source $sdc} message]} { fail_now "$sdc: $message" }
+set_propagated_clock [all_clocks]
+report_parasitic_annotation > $report_dir/$session.annotation.rpt
+check_setup -verbose > $report_dir/$session.check_setup.rpt
+
+# SUMMARY
+set table [open $report_dir/$session.summary w]
+proc row {text} {
+  puts $text
+  puts $::table $text
+}
+proc ns {value} { format %.3f $value }
+
+# Violating endpoints are counted over every endpoint, one path each.
+proc endpoint_slacks {side args} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max 0.0 {*}$args] {
+    lappend slacks [get_property $path slack]
+  }
+  return $slacks
+}
+
+proc worst_path {side args} {
+  return [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args] 0]
+}
+
+row [format "%-6s %-5s %-6s %-34s %9s %9s %6s  %s" mode corner check group "WNS(ns)" "TNS(ns)" "fail" "worst path"]
+# A search frees the paths of the one before, so each path is read out before the next.
+proc judge {check side label args} {
+  set path [worst_path $side {*}$args]
+  if {$path eq ""} {
+    row [format "%-6s %-5s %-6s %-34s %9s" $::mode $::corner $check $label "no path"]
+    return
+  }
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set slacks [endpoint_slacks $side {*}$args]
+  set total 0.0
+  foreach value $slacks { set total [expr {$total + $value}] }
+  row [format "%-6s %-5s %-6s %-34s %9s %9s %6d  %s -> %s" $::mode $::corner $check $label [ns $slack] \
+    [ns $total] [llength $slacks] $start $end]
+  if {$slack < 0.0} { lappend ::failures "$check $label [ns $slack] ns" }
+  set file [open $::report_dir/$::session.paths.rpt a]
+  puts $file "==== $check $label"
+  close $file
+  report_checks -path_delay $side -format full_clock_expanded -fields {slew cap input_pins fanout} \
+    -digits 3 {*}$args >> $::report_dir/$::session.paths.rpt
+}
+
+# Boundary groups, by the lane ports that the path crosses
+set lane_ports {
+  "lane to top: update bus"         {upd_*}
+  "lane to top: reference out"      {ref_out_*}
+  "lane to top: autospectrum data"  {asp_rd_data*}
+  "lane to top: status"             {sts_*}
+  "lane to top: scan out"           {scan_out*}
+  "top to lane: reference in"       {ref_in_*}
+  "top to lane: autospectrum read"  {asp_rd_en asp_rd_addr*}
+  "top to lane: settings"           {cfg_*}
+  "top to lane: sequencer"          {ctl_*}
+  "top to lane: reset"              {rst_n}
+  "top to lane: test"               {scan_en test_mode scan_in*}
+  "top to lane: stream"             {s_bin_*}
+}
+file delete $report_dir/$session.paths.rpt
+foreach {check side} {setup max hold min} {
+  judge $check $side "all"
+  dict for {label patterns} $lane_ports {
+    set pins {}
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet [lmap lane {0 1 2 3} {string cat u_lane$lane/$pattern}]]
+    }
+    if {![llength $pins]} {
+      lappend failures "no lane pin matches $patterns"
+      continue
+    }
+    judge $check $side $label -through $pins
+  }
+}
+
+# ANNOTATION
+# Every driver must carry extracted parasitics. A net that crosses the lane edge is annotated
+# from both files and is still counted as partial.
+set annotation [exec cat $report_dir/$session.annotation.rpt]
+set unannotated 0
+set partial 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+row "drivers without parasitics: $unannotated, partly annotated: $partial (see $session.annotation.rpt)"
+if {!$trial && $unannotated > 0} { lappend failures "$unannotated nets without parasitics" }
+close $table
+
+if {[llength $failures]} {
+  foreach failure $failures { puts "FLAT TIMING FAIL $session: $failure" }
+  exit 1
+}
+puts "FLAT TIMING PASS $session"
