@@ -7,7 +7,7 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE
 
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: function all model cases cases-check bench mutants coverage latency early early-ci floorplan-check ci signoff clean
+.PHONY: latency-netlist function all model cases cases-check bench mutants coverage latency early early-ci floorplan-check ci signoff clean
 
 all: bench latency
 
@@ -55,9 +55,18 @@ early-ci: early
 ci:
 	bash scripts/ci.sh
 
-signoff:
-	signoff run signoff/mda_lane.toml --out build/signoff/mda_lane
-	signoff run signoff/mda_top.toml --out build/signoff/mda_top
+latency-netlist:
+	$(PYTHON) scripts/check_latency.py --rtl $(RTL_FILES) --netlist $(CHECK_TOP_NETLIST) --work build/latency_netlist
+
+# Every level from a clean checkout to GDS, the sign-off command on each, then the own checks. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS = fourstate-netlist latency-netlist flat-timing scan-shift clock-tree tm2-spacing ir-total idle-ratio
+signoff: lane-final lane-views top-final
+	status=0; \
+	signoff run signoff/mda_lane.toml --out build/signoff/mda_lane_full || status=1; \
+	signoff run signoff/mda_top.toml --out build/signoff/mda_top_full || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf build/*
