@@ -364,12 +364,15 @@ corner).
 
 The die is set by the lanes. Every figure is a whole number of 0.48 um sites or 3.78 um rows:
 
-- width: 2 x (20.16 edge strip + 1,840.32 lane) + 1,000.32 spine = 4,721.28 um
+- width: 2 x (20.16 edge strip + 1,840.32 lane) + 1,248.00 spine = 4,968.96 um
 - height: 2 x (22.68 edge strip + 782.46 lane) + 56.70 channel = 1,666.98 um
 
 The channel of 56.70 um (15 rows) carries the lanes' stream-side wiring and stays under the 60 um limit. The spine holds the
-banks (784.48 um wide) with 108 um columns on each side for the vertical update buses, four pairs of 119 um banks around
-121 um strips, and the control logic below them.
+banks (784.48 um wide) with 232 um columns on each side for the vertical update buses, four pairs of 119 um banks around
+121 um strips, and the control logic below them. The banks block Metal1 to Metal4, so some 1,100 signals that cross the middle
+of the spine (lane settings and updates, bank reads for the result unit, the reference broadcast) climb through the columns
+or over the banks on TopMetal1. With the plan's 1,000 um spine the columns were 108 um wide and global routing did not
+converge, so the spine is 1,248 um.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -402,5 +405,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 6faf488, where ``ROT_ITERATIONS`` was set to 12. The lane's outline is fixed at 1,840.32 x
-782.46 um (core 1,830.72 x 774.90 um, 51.85% at the trial netlist) and the die at 4,721.28 x 1,666.98 um. After freeze an RTL
+782.46 um (core 1,830.72 x 774.90 um, 51.85% at the trial netlist) and the die at 4,968.96 x 1,666.98 um. After freeze an RTL
 change needs a reason from a report, a review or a failing test, and is recorded with that reason.

@@ -10,30 +10,40 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/top/config.mk \
 # several corners loaded every view gets the slow corner's clock-to-output. They are written
 # with the lane's constraints less the port drivers, which write_timing_model would otherwise
 # count into every arc. Each view gets a library name of its own, so that the corners stay
-# apart when the top reads them together.
+# apart when the top reads them together. A routed lane is extracted afresh for each corner,
+# with the capacitance scaled to that corner's RC as sign-off does.
 LANE_RESULTS ?= $(TOP_ROOT)/build/lane/results/ihp-sg13g2/mda_lane/base
 LANE_ABSTRACT_SOURCE ?= $(firstword $(foreach stage,6_final 5_route 4_cts 3_place,\
   $(if $(wildcard $(LANE_RESULTS)/$(stage).odb),$(stage))))
 LANE_CORNERS = slow fast typ
+LANE_CAP_FACTOR_slow ?= 1.12
+LANE_CAP_FACTOR_typ ?= 1.0
+LANE_CAP_FACTOR_fast ?= 0.88
 TOP_LANE_ABSTRACT = $(TOP_BUILD)/lane_abstract
 TOP_ABSTRACT_WORK = $(TOP_BUILD)/lane_abstract_work
 TOP_ABSTRACT_RESULTS = $(TOP_ABSTRACT_WORK)/results/ihp-sg13g2/mda_lane/base
+TOP_ABSTRACT_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/lane/config.mk \
+  WORK_HOME=$(TOP_ABSTRACT_WORK) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
+
+define TOP_ABSTRACT_CORNER
+	if [ "$(LANE_ABSTRACT_SOURCE)" = 6_final ]; then \
+	  $(TOP_ABSTRACT_FLOW) RUN_SCRIPT=$(TOP_ROOT)/flow/lane/write_spef.tcl RUN_LOG_NAME_STEM=spef_$(1) \
+	    SPEF_FILE=$(TOP_ABSTRACT_RESULTS)/6_final.spef SPEF_CAP_FACTOR=$(LANE_CAP_FACTOR_$(1)) run || exit 1; fi
+	$(TOP_ABSTRACT_FLOW) CORNERS=$(1) do-generate_abstract
+	cp $(TOP_ABSTRACT_WORK)/logs/ihp-sg13g2/mda_lane/base/generate_abstract.log \
+	  $(TOP_ABSTRACT_WORK)/logs/ihp-sg13g2/mda_lane/base/generate_abstract_$(1).log
+	sed "1s/^library (mda_lane)/library (mda_lane_$(1))/" \
+	  $(TOP_ABSTRACT_RESULTS)/mda_lane_$(1).lib > $(TOP_LANE_ABSTRACT)/mda_lane_$(1).lib
+
+endef
 
 define TOP_ABSTRACT_RECIPE
 	@test -n "$(LANE_ABSTRACT_SOURCE)" || { echo "no placed lane database in $(LANE_RESULTS)"; exit 1; }
 	rm -rf $(TOP_ABSTRACT_WORK) && mkdir -p $(TOP_ABSTRACT_RESULTS) $(TOP_LANE_ABSTRACT)
 	cp $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(TOP_ABSTRACT_RESULTS)/
-	if [ -f $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).spef ]; then \
-	  cp $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).spef $(TOP_ABSTRACT_RESULTS)/; fi
 	sed '/^set_driving_cell/d' $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc \
 	  > $(TOP_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
-	for corner in $(LANE_CORNERS); do \
-	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/lane/config.mk \
-	    WORK_HOME=$(TOP_ABSTRACT_WORK) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNERS=$$corner \
-	    do-generate_abstract || exit 1; \
-	  sed "1s/^library (mda_lane)/library (mda_lane_$$corner)/" \
-	    $(TOP_ABSTRACT_RESULTS)/mda_lane_$$corner.lib > $(TOP_LANE_ABSTRACT)/mda_lane_$$corner.lib; \
-	done
+	$(foreach corner,$(LANE_CORNERS),$(call TOP_ABSTRACT_CORNER,$(corner)))
 	cp $(TOP_ABSTRACT_RESULTS)/mda_lane.lef $(TOP_LANE_ABSTRACT)/
 	echo "$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb" > $(TOP_LANE_ABSTRACT)/source.txt
 endef
@@ -70,3 +80,28 @@ TOP_LIMITS ?= $(TOP_ROOT)/signoff/mda_top.limits.toml
 top-check-floorplan: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/check_floorplan_top.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  LIMITS_FILE=$(TOP_LIMITS)
+
+# CLOCK TREE TO GDS
+# Clock arrivals by sink group are reported at each corner after the tree and after routing.
+TOP_CLOCK_REPORT = $(foreach corner,slow fast,$(TOP_ORFS) run CORNERS=$(corner) \
+  RUN_SCRIPT=$(TOP_FLOW_DIR)/top/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(1)_$(corner) \
+  REPORT_DATABASE=$(2).odb REPORT_SDC=$(2).sdc REPORT_STAGE=$(1) && ) true
+
+.PHONY: top-cts top-grt top-route top-final top-signoff
+top-cts: top-place
+	$(TOP_ORFS) cts
+	$(call TOP_CLOCK_REPORT,cts,4_cts)
+
+# Global route alone, to judge congestion and timing before the long detailed route
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+	$(call TOP_CLOCK_REPORT,final,6_final)
+
+top-signoff: top-final
+	signoff run signoff/mda_top.toml --out build/signoff/mda_top

@@ -5,12 +5,13 @@ export FLOW_COMMON := $(PROJECT_ROOT)/flow/common
 export DESIGN_NAME = mda_top
 export DESIGN_NICKNAME = mda_top
 MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+export TOP_BANK_MASTER = $(MACROS)
 
 include $(FLOW_COMMON)/ihp.mk
 
 # LANE ABSTRACT
 # The lanes are placed as macros from the lane's abstract, one Liberty view a corner.
-LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/top/lane_abstract
+export LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/top/lane_abstract
 export LANE_LEF = $(LANE_ABSTRACT)/mda_lane.lef
 export ADDITIONAL_LEFS += $(LANE_LEF)
 export ADDITIONAL_LIBS += $(LANE_ABSTRACT)/mda_lane_slow.lib
@@ -51,8 +52,11 @@ export SCAN_NO_TAIL = *stages?\[0?\]*
 # The die is two lane outlines and the spine wide, and two outlines and the channel between
 # upper and lower lanes tall, with a strip of rows all round for the port buffers. Every size
 # is a whole number of 0.48 um sites and 3.78 um rows, so the lanes' pins stay on the top's
-# tracks and no row is cut short of a site.
-export TOP_SPINE_WIDTH = 1000.32
+# tracks and no row is cut short of a site. The banks block Metal1 to Metal4, so some 1,100
+# signals that cross the middle of the spine (lane settings and updates, bank reads for the
+# result unit, the reference broadcast) climb through the columns beside the banks or over them
+# on TopMetal1. With 108 um columns global routing did not converge, so the columns are 232 um.
+export TOP_SPINE_WIDTH = 1248.00
 export TOP_CHANNEL_HEIGHT = 56.70
 export TOP_EDGE_X = 20.16
 export TOP_EDGE_Y = 22.68
@@ -79,6 +83,32 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
+# Wire parasitics fitted to the extraction rules, as in the lane
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl
+
+# CLOCK TREE
+# The tree is built for the registers and clock gates alone. The banks then join the leaves of
+# their gated trees, each pair of lanes gets a buffer of its own from the root, and delay cells
+# at axi_clk's root bring its registers level with clk's.
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export TOP_LANE_CLOCK_BUFFER = sg13g2_buf_16
+export TOP_AXI_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+
+# ROUTING
+# Diodes sit at the lanes' input pins and beside every gate on a lane output or a top input,
+# because the lane's abstract shows the router no antenna areas.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+export EDGE_DIODE_CELL = sg13g2_antennanp
+export EDGE_DIODE_BLOCKS = mda_lane
+export TOP_PORT_BUFFER = sg13g2_buf_4
+
+# GDS
+# The lane's own GDS already holds its SRAMs.
+LANE_GDS ?= $(PROJECT_ROOT)/build/lane/results/ihp-sg13g2/mda_lane/base/6_final.gds
+export ADDITIONAL_GDS += $(LANE_GDS)

@@ -1,0 +1,6 @@
+source $::env(TOP_DIR)/bank_clocks.tcl
+source $::env(TOP_DIR)/lane_clocks.tcl
+source $::env(TOP_DIR)/axi_clock.tcl
+detailed_placement
+source $::env(FLOW_COMMON)/post_cts.tcl
+global_connect
