@@ -84,3 +84,14 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0
      - 392,204
      - lane_first_pass.rst
+   * - top-cts
+     - mda_top
+     - d637b99, 1,248 um spine
+     - clock tree
+     - +0.79 (estimate)
+     - 0
+     - -0.959 (placement, before repair)
+     - --
+     - --
+     - 497,935
+     - top_clock_tree.rst
