@@ -60,7 +60,8 @@ latency-netlist:
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks. Every
 # step runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS = fourstate-netlist latency-netlist flat-timing scan-shift clock-tree tm2-spacing ir-total idle-ratio
+SIGNOFF_CHECKS = fourstate-netlist latency-netlist flat-timing scan-shift clock-tree tm2-spacing ir-total idle-ratio \
+  antenna-strict
 signoff: lane-final lane-views top-final
 	status=0; \
 	signoff run signoff/mda_lane.toml --out build/signoff/mda_lane_full || status=1; \

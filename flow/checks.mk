@@ -44,7 +44,7 @@ CHECK2_TOP_NETLIST ?= $(call signoff_netlist,$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_RE
 LEVEL_FILES = LANE_SIGNOFF=$(CHECK_LANE_SIGNOFF) LANE_RESULTS=$(CHECK_LANE_RESULTS) \
   TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) TOP_RESULTS=$(CHECK_TOP_RESULTS) SDC_DIR=$(CURDIR)/constraints
 
-.PHONY: flat-timing scan-shift clock-tree tm2-spacing ir-total
+.PHONY: flat-timing scan-shift clock-tree tm2-spacing ir-total antenna-strict
 
 # Flat timing of the top with the lane netlists, one sta session a mode and corner, two threads each.
 # FLAT_TRIAL_TOP_NETLIST times an unfinished top without its parasitics, and then never passes.
@@ -102,3 +102,10 @@ tm2-spacing:
 ir-total:
 	$(PYTHON) scripts/ir_total.py --lane $(CHECK_LANE_SIGNOFF)/report.json --top $(CHECK_TOP_SIGNOFF)/report.json \
 	  $(IR_TOTAL_OPTIONS)
+
+# Antenna ratios on the top's GDS, with the lane and the SRAMs drawn in, by a stricter copy of the
+# kit's antenna deck. ANTENNA_STRICT_OPTIONS=--synthetic checks a layout with one bad gate instead.
+ANTENNA_STRICT_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
+antenna-strict:
+	$(PYTHON_EXE) scripts/check_antenna_strict.py $(ANTENNA_STRICT_GDS) --top mda_top --threads 4 \
+	  --work $(CHECK2_WORK)/antenna_strict $(ANTENNA_STRICT_OPTIONS)

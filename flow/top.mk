@@ -103,5 +103,22 @@ top-final: top-route
 	$(TOP_ORFS) finish
 	$(call TOP_CLOCK_REPORT,final,6_final)
 
+# ECO ON THE ROUTED TOP
+# One scripted round of repair on the routed database (flow/top/eco.tcl), timed with a sign-off
+# run's extracted parasitics, in a flow variant of its own that is then finished to GDS.
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_SOURCE ?= base
+TOP_ECO_SPEF_DIR ?= $(TOP_ROOT)/build/signoff/mda_top_full/parasitics
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)
+.PHONY: top-eco
+top-eco:
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)
+	cp -p $(TOP_BUILD)/results/ihp-sg13g2/mda_top/$(TOP_ECO_SOURCE)/[1-5]_* $(TOP_ECO_RESULTS)/
+	cp -rp $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_SOURCE)/. $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)/
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(TOP_FLOW_DIR)/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) finish
+
 top-signoff: top-final
 	signoff run signoff/mda_top.toml --out build/signoff/mda_top

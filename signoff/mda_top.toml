@@ -1,6 +1,8 @@
 include = "signoff/mda_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
+# The die is 5.0 x 1.7 mm, and its DRC and extraction take several times the default time-outs.
+patience = 4
 
 [files]
 synth = "build/top/results/ihp-sg13g2/mda_top/base/1_2_yosys.v"

@@ -102,7 +102,12 @@ export TOP_AXI_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 # ROUTING
 # Diodes sit at the lanes' input pins and beside every gate on a lane output or a top input,
 # because the lane's abstract shows the router no antenna areas.
+export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
+# Margins of the repair after the antenna diodes, as the lane's flow uses them
+export TOP_ROUTE_SLEW_MARGIN = 40
+export TOP_ROUTE_CAP_MARGIN = 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export EDGE_DIODE_CELL = sg13g2_antennanp
 export EDGE_DIODE_BLOCKS = mda_lane

@@ -1,0 +1,108 @@
+# ECO ON THE ROUTED TOP
+# One round of repair on the routed database, timed with the sign-off run's extracted parasitics
+# of each corner: slew, capacitance and fanout first, then setup, then hold. Cells that the
+# repair leaves alone are locked while the new and resized ones are legalized, and only the nets
+# whose pins were added, removed or moved lose their wires and are routed again. Antennas are
+# repaired as in the flow's routing stage, and the fill is put back.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+proc eco_report {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+foreach {corner file} [list slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef] {
+  if {![file isfile $file]} { utl::error FLW 990 "missing parasitics $file" }
+  log_cmd read_spef -corner $corner $file
+}
+eco_report "before"
+
+# Snapshot of every instance's place and master, and of every net's pins
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach it [$net getITerms] { lappend pins "[[$it getInst] getName]/[[$it getMTerm] getName]" }
+  foreach bt [$net getBTerms] { lappend pins [$bt getName] }
+  return [lsort $pins]
+}
+remove_fillers
+set before_inst [dict create]
+foreach inst [$block getInsts] {
+  dict set before_inst [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set before_net [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_net [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+log_cmd repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_CAP_MARGIN) -verbose
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize only what the repair added or resized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_inst $name]} continue
+  if {[lindex [dict get $before_inst $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires of the nets whose pins changed or moved
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_inst $name] || [dict get $before_inst $name] ne \
+      [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach it [$net getITerms] {
+      if {[dict exists $moved [[$it getInst] getName]]} { set touched 1; break }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 991 "[dict size $moved] instances new, resized or moved; wires of $rerouted nets taken off"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1]
+if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} { lappend route_args -or_seed $::env(OR_SEED) }
+log_cmd detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+if {![design_is_routed]} { utl::error FLW 992 "unrouted nets after the ECO" }
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
