@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the statement of work before design work started, by readers who had no part in writing it. Each
 finding below came with a failing case, and the plan and the specification were corrected for it. A second reading of the plan
-found the cases R-1 to R-5. The last column names the test or run that covers each row, and the outcome column is kept true as
+found the cases R-1 to R-5, and R-6 came from the first sign-off run of the routed top. The last column names the test or run that covers each row, and the outcome column is kept true as
 tests land.
 
 .. list-table::
@@ -106,7 +106,8 @@ tests land.
        register-domain reset level in the same cycle in which the register ends clear.
      - bench run ``axi_reset`` (no extra command taken) and the crossings check of the sign-off run. The skew itself cannot
        be shown in an RTL simulation, so the fix rests on structure: no handshake register has an asynchronous reset.
-     - bench passes; crossings not run yet
+     - bench passes; the crossings check of the routed top (run top-build-1) finds both reset synchronizers as listed and
+       flags ``axi_rst_n`` into the three handshake registers through the ready terms, which is open
    * - R-3
      - Software programs N = 256 while the streams carry 512-bin periods. Without ``tlast`` on bin 255 the counter wraps, and
        bins 256 to 511 fold onto 0 to 255 with a normal finish.
@@ -128,3 +129,14 @@ tests land.
        every refusal. When both are presented the write is served first.
      - bench run ``registers``: a read and a write presented in the same cycle, the write served first.
      - passes on the RTL
+   * - R-6
+     - A reset synchronizer powers up with its output already low. In simulation the reset net then never falls, and a
+       register behind a clock gate that stays closed in reset keeps its power-up value. The gate-level bench with random
+       starts ends a measurement with ALIGN_ERR.
+     - serious
+     - Each clock gate with reset registers behind it opens while its reset is asserted (``mda_lane``, ``mda_bank``,
+       ``mda_result_unit``).
+     - gate-level simulation of the sign-off run with random register starts; on a copy of the RTL with the change, all ten
+       bench runs pass with all ones and three random seeds, and 600 random starts pass.
+     - open: found by the sign-off run of top-build-1, the change is for the next build
+

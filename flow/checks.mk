@@ -98,7 +98,7 @@ tm2-spacing:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECK_TOP_RESULTS)/6_final.gds --work $(CHECK2_WORK)/tm2_spacing \
 	  $(TM2_SPACING_OPTIONS)
 
-# Static IR drop of both levels added per rail. IR_TOTAL_OPTIONS=--test-drop feeds a bad input.
+# Static IR drop of both levels added per rail. IR_TOTAL_OPTIONS="--test-extra-drop 2.5" feeds a bad input.
 ir-total:
 	$(PYTHON) scripts/ir_total.py --lane $(CHECK_LANE_SIGNOFF)/report.json --top $(CHECK_TOP_SIGNOFF)/report.json \
 	  $(IR_TOTAL_OPTIONS)

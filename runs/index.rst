@@ -95,3 +95,25 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - 497,935
      - top_clock_tree.rst
+   * - top-build-1
+     - mda_top
+     - f1cf760 and the port-name step of this record
+     - sign-off (SIGNOFF FAIL)
+     - -3.843
+     - -1,542.7
+     - -0.381
+     - 0
+     - 4,618
+     - 689,828
+     - top_first_pass.rst
+   * - top-rowfix-grt
+     - mda_top
+     - as top-build-1, rows with a 0.5 um vertical halo
+     - global route
+     - +0.02 (estimate)
+     - --
+     - +0.02 (estimate)
+     - 0
+     - --
+     - --
+     - top_first_pass.rst

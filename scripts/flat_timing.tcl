@@ -104,7 +104,7 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 set ::clock_tree_built 1
 if {[catch {source $sdc} message]} { fail_now "$sdc: $message" }
 set_propagated_clock [all_clocks]
-report_parasitic_annotation > $report_dir/$session.annotation.rpt
+report_parasitic_annotation -report_unannotated > $report_dir/$session.annotation.rpt
 check_setup -verbose > $report_dir/$session.check_setup.rpt
 
 # SUMMARY

@@ -56,7 +56,9 @@ def rail_drops(path, design):
         figure = figure.get("value")
     if figure is None:
         fail("%s: no figure ir_drop_pct" % path)
-    if abs(float(figure) - max(drop for drop, _ in drops.values())) > 1e-6:
+    # The items print five significant digits, the figure all of them.
+    worst = max(drop for drop, _ in drops.values())
+    if abs(float(figure) - worst) > 1e-4 * max(abs(worst), 1e-3):
         fail("%s: ir_drop_pct %.5g is not the worst rail's drop" % (path, float(figure)))
     return drops
 

@@ -51,6 +51,33 @@ lef = "build/top/lane_abstract/mda_lane.lef"
 gds = "build/lane/results/ihp-sg13g2/mda_lane/base/6_final.gds"
 lib = { slow = "build/top/lane_abstract/mda_lane_slow.lib", typical = "build/top/lane_abstract/mda_lane_typ.lib", fast = "build/top/lane_abstract/mda_lane_fast.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (2'b00) or SLVERR (2'b10) only, so their low bit is always 0 (interface, register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word and address bits [1:0] are ignored (interface, register port)"
+
+# RESETS
+# Both resets are asserted asynchronously and released through a two-stage synchronizer of
+# their own clock.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "core reset: asserted asynchronously, released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset.stages"]
+modes = ["func"]
+reason = "register-domain reset: asserted asynchronously, released through u_axi_reset"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -79,6 +79,9 @@ export TOP_PAIR_GAP = 7.56
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
 export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
+# 0.0 builds the layout of the first full pass, whose abutting rows touch the banks' pin-edge
+# Metal1 (sign-off LVS); 0.5 takes those rows out and is on trial.
+export TOP_ROW_HALO_Y ?= 0.0
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -105,6 +108,7 @@ export TOP_AXI_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/port_net_names.tcl
 # Margins of the repair after the antenna diodes, as the lane's flow uses them
 export TOP_ROUTE_SLEW_MARGIN = 40
 export TOP_ROUTE_CAP_MARGIN = 20
