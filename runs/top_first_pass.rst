@@ -19,6 +19,10 @@ picosecond (``clock_cts_slow.txt``)::
     flops on axi_clk         425  min  3.099  mean  3.254  max  3.321 ns
     flops on clk            4385  min  2.812  mean  3.093  max  3.280 ns
 
+The previous build's tree database had been repaired by hand after a failed global route, so it could not be rebuilt from
+the committed flow. It was routed and signed off as well, only to find faults in the sign-off configuration and the final
+netlist (setup -8.08 ns, 4,748 DRC markers, the same LVS faults), and is not recorded as a result.
+
 Global route
 ------------
 
@@ -89,5 +93,83 @@ and every failing item are kept in ``signoff_top_first_pass.txt`` and listed in 
 - Crossings. ``axi_rst_n`` reaches the three handshake registers and their clock gates through the ready terms without a
   synchronizer.
 
+ECO round
+---------
+
+One round of ``make top-eco`` was started on this database with the sign-off run's parasitics. It resized 482 cells and
+added 48 buffers for slew and capacitance, resized 745 cells for setup (RSZ-0062, not all repaired, with wire-load
+estimates for the changed nets, EST-0027), and added 714 hold buffers. That took the wires off 3,825 nets, and detailed
+routing still had 17,149 violations after three iterations (62,230, 20,326, 17,149). It was stopped as not converging and
+left no result. A round that touches so many nets is a reroute, not an ECO: the next build has to close closer to the
+limits before routing.
+
+Worst paths
+-----------
+
+The worst setup path runs from a lane's update bin register to a bank's clock gate. The register is clocked at 6.74 ns and
+the gate at 3.02 ns (slow corner), so the tree's spread costs 3.7 ns of the period before any logic, and the logic then
+drives long nets from small cells (``setup.rpt`` of func, slow)::
+
+    u_bank_array.g_lane[3].bin[0]$_DFF_P_/Q    300.6 fF  slew 1.891  arrival  8.322
+    _29860_/Y (sg13g2_nor2_2)                  276.8 fF  slew 1.784          10.921
+    _29871_/Y (sg13g2_nand2_2)                 239.7 fF  slew 1.451          12.676
+    _40438_/Y (sg13g2_nand4_1)                  33.0 fF  slew 0.778          15.180
+    u_bank ... u_gate.u_gate/GATE              required 11.342               slack -3.843
+
+The worst recovery path is the reset tree from ``u_core_reset``, whose ``sg13g2_mux2_1`` (scan bypass) and
+``sg13g2_buf_1`` stages drive 0.27 to 0.34 pF with slews up to 2.2 ns (slack -0.325 ns).
+
+Clock tree, extracted
+---------------------
+
+From ``make clock-tree`` on the sign-off netlists and parasitics (ns, insertion from the ``clk`` and ``axi_clk`` ports)::
+
+    corner  sinks                    pins    min    mean     max   spread
+    slow    registers top clk        4385   3.968   5.148   6.859   2.890
+    slow    registers top axi_clk     425   4.560   4.729   5.055   0.495
+    slow    registers u_lane0 clk    1759   4.132   4.324   4.615   0.483
+    slow    banks                       8   4.646   5.273   6.097   1.451
+    slow    lane clock pins             4   1.693   1.747   1.801   0.108
+    fast    registers top clk        4385   1.610   2.470   3.541   1.931
+
+The top's registers spread 2.9 ns at the slow corner against 0.47 ns on the placement estimate. The delay chains that bring
+the top's registers level with the lanes' insertion delay cross the bank rows, and their wires, extracted, add more than
+the chains do. The bank clock gates hang near the root, ahead of those chains. Register clock slew reaches 0.666 ns (slow)
+and 0.561 ns (typical), against the typical limit of 150 ps.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state simulation of the routed netlists (``make fourstate-netlist``)
+     - PASS, 6,970 cycles, no control output unknown
+   * - both latencies on the routed top netlist (``make latency-netlist``)
+     - PASS, 0 failing pairs
+   * - TopMetal2 spacing (``make tm2-spacing``)
+     - PASS, no TopMetal2 line wider than 5 um in the top's GDS
+   * - IR drop of both levels added (``make ir-total``)
+     - PASS, VDD 0.274%, VSS 0.931% against 3%
+   * - clock tree (``make clock-tree``)
+     - FAIL, register clock slew 0.561 ns at typical against 0.150 ns (top, both modes); the lane passes at every corner
+   * - flat timing (``make flat-timing``)
+     - FAIL, setup -3.843 ns (func, slow), hold -0.381 ns (func, fast), hold -0.238 ns on the lane-to-top update bus at
+       fast (53 endpoints), 826 drivers without parasitics
+   * - stricter antenna deck (``make antenna-strict``)
+     - FAIL, two gates inside each lane's SRAM ``u_period_acc.u_sum_high`` at 242.8 on Metal3; no gate of the top's own
+       wiring over 200
+   * - scan shift through every chain (``make scan-shift``)
+     - PASS, the lane's 4 chains (439 to 440 flops) and the top's 21 chains (16 through the lanes, four of 1,096 to 1,097
+       flops on ``clk`` and one of 425 on ``axi_clk``) each shift a pattern through in exactly its length
+   * - idle ratio on the routed netlists (``make idle-ratio``)
+     - PASS, 8.41% after DONE, 8.41% armed, 9.22% in a pause, against 15%; most of the idle power is the top's clock tree
+       (12.1 mW of 13.7 mW)
+
 Passed: lock, design, size, bench, structure, placement, antenna, grid, equiv, parasitics, corners, coverage, macros,
 constrained, exceptions, sdc, power, ir, mutants, rtl, routing, levels, goals, faults.
+
+Not run or not checked: the sign-off DRC notes that metal density was not checked; the routed build with the row halo and
+the RTL change of review case R-6 wait for the next build; no ECO result exists.

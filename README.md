@@ -24,7 +24,7 @@ off.
 | lane utilization at RTL freeze | 52% | 51.85% on the fixed outline (1,840.32 x 782.46 um); 55.1% routed | runs: lane-trial-12, lane-build-3 |
 | plain channel between lanes | at most 60 um | 56.70 um | `make top-check-floorplan` |
 | lane size | planned 34,000 cells | 26,518 logic cells synthesized, 29,528 placed | runs: lane-build-3 |
-| idle standard-cell power | at most 15% of the workload's | 6.18% after DONE, 6.18% armed, 7.05% in a pause (estimate: routed lane, synthesized top) | `make idle-ratio` |
+| idle standard-cell power | at most 15% of the workload's | 8.41% after DONE, 8.41% armed, 9.22% in a pause (routed netlists of both levels, 99.4% of pins annotated) | `make idle-ratio`, top-build-1 |
 | static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.086% (VDD), 0.075% (VSS); top 0.188% (VDD), 0.856% (VSS); added 0.274% and 0.931% | runs: lane-build-3, top-build-1; `make ir-total` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 27 and 17 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
@@ -46,8 +46,8 @@ Open on the top (run top-build-1, `runs/top_first_pass.rst`; each sign-off item 
   0.5 um vertical halo removes every such row and still closes global routing (run top-rowfix-grt); it is not yet routed.
 - Timing and electrical. Extracted, setup misses by 3.84 ns at the slow corner and hold by 0.38 ns at the fast corner. The
   worst paths are bank clock-gate enables and the reset tree on weak drivers. Register clock slew reaches 561 ps against
-  150 ps, and the `clk` port registers spread 0.78 ns. A scripted ECO on the routed database (`make top-eco`) exists and
-  has not yet produced a result.
+  150 ps, and the `clk` port registers spread 0.78 ns. The top's registers spread 2.9 ns in clock arrival at the slow corner, extracted.
+  One round of the scripted ECO on the routed database (`make top-eco`) touched 3,825 nets and was stopped, not converging.
 - Gate-level simulation with random register starts (review case R-6). The RTL change is known and was tried on a copy.
 - `axi_rst_n` reaches three handshake registers through the ready terms without a synchronizer (crossings).
 - Flat timing across both levels shows a hold miss of 0.24 ns at the fast corner on the lane-to-top update bus that the lane's
