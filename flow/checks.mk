@@ -16,7 +16,7 @@ else
   CHECK_PARASITICS ?= --top-spef $(CHECK_TOP_RESULTS)/6_final.spef --lane-spef $(CHECK_LANE_RESULTS)/6_final.spef
 endif
 
-.PHONY: fourstate fourstate-netlist idle-ratio
+.PHONY: fourstate fourstate-netlist idle-ratio bench-random
 
 # Four-state reset simulation. FOURSTATE_PATCH applies a fault from tests/faults to a copy of the RTL.
 fourstate:
@@ -26,6 +26,10 @@ fourstate:
 fourstate-netlist:
 	$(PYTHON) scripts/sim_fourstate.py --netlist $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
 	  --work build/checks/fourstate_$(CHECK_STAGE)
+
+# Every bench run of the RTL from random register and memory starts (20 seeds each).
+bench-random:
+	$(PYTHON) scripts/bench_random.py --seeds 20 --first-seed 1 --jobs 6 --work build/checks/bench_random
 
 # Idle power against the workload's. IDLE_RATIO_OPTIONS=--open-root-gate feeds the deliberate bad input.
 idle-ratio:

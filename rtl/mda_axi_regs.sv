@@ -3,8 +3,7 @@ module mda_axi_regs
   import mda_ctrl_pkg::*;
 (
   input  logic              axi_clk,
-  input  logic              axi_rst_n,         // pin, holds the ready outputs low
-  input  logic              port_rst_n,        // synchronized register-domain reset
+  input  logic              port_rst_n,        // synchronized register-domain reset, also holds the readies low
   input  logic              register_ready,    // register-domain reset level, released on axi_clk
   input  logic              core_ready,        // core and every lane out of reset, a clk register
 
@@ -95,9 +94,11 @@ module mda_axi_regs
   // ACCEPT
   // Only one transfer is handled at a time, and a write that has arrived in part holds back reads.
   assign port_open = register_ready && (state == PORT_IDLE);
-  assign s_axi_awready = axi_rst_n && port_open && !aw_full;
-  assign s_axi_wready = axi_rst_n && port_open && !w_full;
-  assign s_axi_arready = axi_rst_n && port_open && !ar_full;
+  // The readies take the synchronized reset: it falls with the pin and rises on axi_clk, so no path from the pin reaches
+  // the handshake registers.
+  assign s_axi_awready = port_rst_n && port_open && !aw_full;
+  assign s_axi_wready = port_rst_n && port_open && !w_full;
+  assign s_axi_arready = port_rst_n && port_open && !ar_full;
 
   assign write_go = (state == PORT_IDLE) && aw_full && w_full;
   assign read_go = (state == PORT_IDLE) && !aw_full && !w_full && ar_full;

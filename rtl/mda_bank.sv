@@ -53,7 +53,8 @@ module mda_bank #(
   logic gate_enable;
   logic bank_clk;
 
-  assign gate_enable = hit_any | access_valid | request_read | pending_read | output_update | sum_valid;
+  // The gate also opens in reset, so that the registers behind it see clock edges in reset.
+  assign gate_enable = hit_any | access_valid | request_read | pending_read | output_update | sum_valid | !rst_n;
 
   mda_clock_gate u_gate (
     .clk       (clk),

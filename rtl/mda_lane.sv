@@ -278,7 +278,8 @@ module mda_lane
     .readout_done  (readout_done)
   );
 
-  assign gate_enable = pipe_enable || asp_active;
+  // The root gate also opens while the lane is in reset, so that every register behind it sees clock edges in reset.
+  assign gate_enable = pipe_enable || asp_active || !lane_rst_n;
 
   // Chains are stitched by the flow.
   assign scan_out = 4'd0;

@@ -66,7 +66,7 @@ module mda_result_unit (
 
   mda_clock_gate u_gate (
     .clk       (clk),
-    .enable    (start | busy | done),
+    .enable    (start | busy | done | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (unit_clk)
   );
@@ -438,7 +438,7 @@ module mda_result_unit (
 
       mda_clock_gate u_gate (
         .clk       (clk),
-        .enable    (start | (total_add && (total_select == 2'(sum)) && (lane == 2'(sum_lane)))),
+        .enable    (start | !rst_n | (total_add && (total_select == 2'(sum)) && (lane == 2'(sum_lane)))),
         .scan_en   (scan_en),
         .gated_clk (total_clk)
       );

@@ -125,7 +125,6 @@ module mda_top (
 
   mda_axi_regs u_axi_regs (
     .axi_clk          (axi_clk),
-    .axi_rst_n        (axi_rst_n),
     .port_rst_n       (axi_port_rst_n),
     .register_ready   (register_ready),
     .core_ready       (core_ready),

@@ -29,6 +29,7 @@ step model make model
 step cases make cases-check
 step latency make latency
 step fourstate make fourstate
+step bench-random make bench-random
 step lane-flow make lane-ci
 step early make early-ci
 step top-floorplan make top-check-floorplan

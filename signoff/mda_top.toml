@@ -101,6 +101,11 @@ reason = "the window state has three codes in two bits, and no input leads to th
 
 # OWN CHECKS SEEN TO FAIL
 [[fault]]
+patch = "tests/faults/random_start_result_gates.patch"
+command = "make bench-random"
+says = "RANDOM-START FAIL"
+
+[[fault]]
 patch = "tests/faults/latency_short_broadcast.patch"
 command = "make latency"
 says = "LATENCY FAIL"
