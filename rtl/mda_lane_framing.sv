@@ -71,6 +71,7 @@ module mda_lane_framing #(
   logic        start;
   logic        abort;
   logic [9:0]  bin_total;
+  logic [9:0]  bin_final;                // N - 1, the index of the last bin of a period
   logic [7:0]  periods;
   logic [7:0]  records;
   logic [15:0] phase;
@@ -122,7 +123,18 @@ module mda_lane_framing #(
   logic       take;
   logic       read_out;
 
-  assign last_bin = ({1'b0, bin_count} + 10'd1) == bin_total;
+  // The last-bin test feeds the root gate's enable, which is timed against the gate's early clock,
+  // so it compares with N - 1 from a register instead of incrementing the count. N - 1 is ready
+  // two cycles after the start pulse, and the test is used only once the period runs, later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_final <= 10'h3ff;
+    end else begin
+      bin_final <= bin_total - 10'd1;
+    end
+  end
+
+  assign last_bin = {1'b0, bin_count} == bin_final;
   assign last_period = period_count == periods;
   assign last_record = record_count == records;
   assign first_bin = bin_count == 9'd0;

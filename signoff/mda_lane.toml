@@ -61,3 +61,10 @@ reason = "the flow stitches the scan chains by location after placement, and the
 module = "mda_rotator"
 text = ["12: arctangent", "13: arctangent", "14: arctangent", "15: arctangent"]
 reason = "the arctangents of iterations 12 to 15 are read only when ROT_ITERATIONS is above 12, and the package sets it to 12"
+
+[[extra_bench]]
+top = "mda_lane_tb"
+files = ["tests/lane/mda_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stream +seed=1", "+test=gaps +seed=2", "+test=reset +seed=3", "+test=abort +seed=4",
+            "+test=framing +seed=5", "+test=busy_reads +seed=6", "+test=cases"]

@@ -56,6 +56,12 @@ export SRAM_ORDER = *u_sum_low.* *u_sum_high.* *u_autospectrum.*
 export SCAN_CHAINS = 4
 export SCAN_NO_TAIL = u_reset_sync.stages?\[0?\]*
 export SCAN_OUT_BUFFER = sg13g2_buf_1 A X
+
+# CLOCK TREE
+# A strong buffer drives the root clock gate's enable from beside its logic (post_cts.tcl).
+export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
+export LANE_ROOT_GATE = u_root_gate.u_gate
+export LANE_ROOT_ENABLE_BUFFER = sg13g2_buf_8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl
 
