@@ -83,9 +83,10 @@ top-check-floorplan: top-place
 
 # CLOCK TREE TO GDS
 # Clock arrivals by sink group are reported at each corner after the tree and after routing.
+# A third argument names a flow variant.
 TOP_CLOCK_REPORT = $(foreach corner,slow fast,$(TOP_ORFS) run CORNERS=$(corner) \
   RUN_SCRIPT=$(TOP_FLOW_DIR)/top/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(1)_$(corner) \
-  REPORT_DATABASE=$(2).odb REPORT_SDC=$(2).sdc REPORT_STAGE=$(1) && ) true
+  REPORT_DATABASE=$(2).odb REPORT_SDC=$(2).sdc REPORT_STAGE=$(1) $(if $(3),FLOW_VARIANT=$(3)) && ) true
 
 .PHONY: top-cts top-grt top-route top-final top-signoff
 top-cts: top-place
@@ -95,6 +96,7 @@ top-cts: top-place
 # Global route alone, to judge congestion and timing before the long detailed route
 top-grt: top-cts
 	$(TOP_ORFS) grt
+	$(call TOP_CLOCK_REPORT,grt,5_1_grt)
 
 top-route: top-cts
 	$(TOP_ORFS) route
@@ -102,6 +104,25 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) finish
 	$(call TOP_CLOCK_REPORT,final,6_final)
+
+# TREE VARIANT
+# The tree and the global route again from the placed top, in a flow variant of their own, with
+# the settings given on the command line (TOP_CLOCK_ROOT_DELAY=1, for one), so that trees are
+# compared at global route, where the clock report reads the routed estimate. The stages run by
+# their do- targets, which take the copied placement as it is.
+TOP_TREE_VARIANT ?= tree
+TOP_TREE_SOURCE ?= base
+TOP_TREE_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/mda_top/$(TOP_TREE_VARIANT)
+.PHONY: top-tree-variant
+top-tree-variant:
+	rm -rf $(TOP_TREE_RESULTS) $(foreach dir,objects logs reports,$(TOP_BUILD)/$(dir)/ihp-sg13g2/mda_top/$(TOP_TREE_VARIANT))
+	mkdir -p $(TOP_TREE_RESULTS) $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_TREE_VARIANT)
+	cp -p $(TOP_BUILD)/results/ihp-sg13g2/mda_top/$(TOP_TREE_SOURCE)/[1-3]_* $(TOP_TREE_RESULTS)/
+	cp -rp $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_TREE_SOURCE)/. $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_TREE_VARIANT)/
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_TREE_VARIANT) do-cts
+	$(call TOP_CLOCK_REPORT,cts,4_cts,$(TOP_TREE_VARIANT))
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_TREE_VARIANT) do-grt
+	$(call TOP_CLOCK_REPORT,grt,5_1_grt,$(TOP_TREE_VARIANT))
 
 # ECO ON THE ROUTED TOP
 # One scripted round of repair on the routed database (flow/top/eco.tcl), timed with a sign-off

@@ -79,11 +79,18 @@ export TOP_PAIR_GAP = 7.56
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
 export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
-# 0.0 builds the layout of the first full pass, whose abutting rows touch the banks' pin-edge
-# Metal1 (sign-off LVS); 0.5 takes those rows out and is on trial.
-export TOP_ROW_HALO_Y ?= 0.0
+# Rows stop 0.5 um short of each bank's top and bottom edges. With no halo (the first full pass)
+# the rows that abutted a bank carried their Metal1 rails onto the bank's pin-edge Metal1 (eight
+# LVS faults) and their wells and implants into its edge (4,618 DRC markers).
+export TOP_ROW_HALO_Y ?= 0.5
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = TopMetal1
+
+# SIZING
+# The platform lets repair swap a cell only for one of the same footprint. The top's long nets
+# then kept small drivers: in the first full pass sg13g2_buf_1 and sg13g2_mux2_1 drove 0.27 to
+# 0.35 pF on the reset tree and failed recovery, so the top sizes across footprints.
+override export MATCH_CELL_FOOTPRINT = 0
 
 # PLACEMENT
 # Wire parasitics fitted to the extraction rules, as in the lane
@@ -101,6 +108,15 @@ export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export TOP_LANE_CLOCK_BUFFER = sg13g2_buf_16
 export TOP_AXI_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+# With TOP_CLOCK_ROOT_DELAY = 1 the tree builder inserts no delay buffers (-no_insertion_delay),
+# and one chain of buffers beside the clk port, ahead of the register tree's root and behind the
+# lanes' branches, brings the top's registers level with the lanes' (clock_root_delay.tcl).
+export TOP_CLOCK_ROOT_DELAY ?= 0
+export TOP_CLOCK_ROOT_DELAY_CELL = sg13g2_buf_2
+export TOP_CLOCK_ROOT_DELAY_MAX = 40
+ifeq ($(TOP_CLOCK_ROOT_DELAY),1)
+  export CTS_ARGS += -no_insertion_delay
+endif
 
 # ROUTING
 # Diodes sit at the lanes' input pins and beside every gate on a lane output or a top input,
