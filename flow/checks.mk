@@ -16,7 +16,7 @@ else
   CHECK_PARASITICS ?= --top-spef $(CHECK_TOP_RESULTS)/6_final.spef --lane-spef $(CHECK_LANE_RESULTS)/6_final.spef
 endif
 
-.PHONY: fourstate fourstate-netlist idle-ratio bench-random
+.PHONY: fourstate fourstate-netlist idle-ratio bench-random prove-last-bin
 
 # Four-state reset simulation. FOURSTATE_PATCH applies a fault from tests/faults to a copy of the RTL.
 fourstate:
@@ -30,6 +30,11 @@ fourstate-netlist:
 # Every bench run of the RTL from random register and memory starts (20 seeds each).
 bench-random:
 	$(PYTHON) scripts/bench_random.py --seeds 20 --first-seed 1 --jobs 6 --work build/checks/bench_random
+
+# Equivalence of the lane's framing module before and after the registered last-bin compare.
+# PROOF_FRAMING_NEW=FILE proves a bad copy instead, the deliberate bad input.
+prove-last-bin:
+	bash scripts/prove_last_bin.sh
 
 # Idle power against the workload's. IDLE_RATIO_OPTIONS=--open-root-gate feeds the deliberate bad input.
 idle-ratio:
@@ -110,6 +115,7 @@ ir-total:
 # Antenna ratios on the top's GDS, with the lane and the SRAMs drawn in, by a stricter copy of the
 # kit's antenna deck. ANTENNA_STRICT_OPTIONS=--synthetic checks a layout with one bad gate instead.
 ANTENNA_STRICT_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
+ANTENNA_STRICT_TOP ?= mda_top
 antenna-strict:
-	$(PYTHON_EXE) scripts/check_antenna_strict.py $(ANTENNA_STRICT_GDS) --top mda_top --threads 4 \
+	$(PYTHON_EXE) scripts/check_antenna_strict.py $(ANTENNA_STRICT_GDS) --top $(ANTENNA_STRICT_TOP) --threads 4 \
 	  --work $(CHECK2_WORK)/antenna_strict $(ANTENNA_STRICT_OPTIONS)

@@ -90,7 +90,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The platform lets repair swap a cell only for one of the same footprint. The top's long nets
 # then kept small drivers: in the first full pass sg13g2_buf_1 and sg13g2_mux2_1 drove 0.27 to
 # 0.35 pF on the reset tree and failed recovery, so the top sizes across footprints.
-override export MATCH_CELL_FOOTPRINT = 0
+TOP_MATCH_CELL_FOOTPRINT ?= 0
+override export MATCH_CELL_FOOTPRINT = $(TOP_MATCH_CELL_FOOTPRINT)
 
 # PLACEMENT
 # Wire parasitics fitted to the extraction rules, as in the lane
