@@ -136,7 +136,9 @@ tests land.
      - serious
      - Each clock gate with reset registers behind it opens while its reset is asserted (``mda_lane``, ``mda_bank``,
        ``mda_result_unit``).
-     - gate-level simulation of the sign-off run with random register starts; on a copy of the RTL with the change, all ten
-       bench runs pass with all ones and three random seeds, and 600 random starts pass.
-     - open: found by the sign-off run of top-build-1, the change is for the next build
+     - ``make bench-random``: every bench run from 20 random register and memory starts (200 runs); on the RTL before the
+       change it fails ``test=registers`` with seed 15, and so it does with the fault patch of the result unit's gates.
+       Gate-level simulation of the lane's sign-off run with three random starts and all ones.
+     - fixed in 4b54c88: 200 of 200 random starts pass, and the lane's gate-level runs pass (lane-build-5); the top's
+       gate-level runs wait for a top built from this RTL
 

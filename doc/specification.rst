@@ -404,13 +404,20 @@ Every lane port except the stream is registered on both sides, and the top's reg
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6faf488, where ``ROT_ITERATIONS`` was set to 12. The lane's outline is fixed at 1,840.32 x
-782.46 um (core 1,830.72 x 774.90 um, 51.85% at the trial netlist) and the die at 4,968.96 x 1,666.98 um. After freeze an RTL
-change needs a reason from a report, a review or a failing test, and is recorded with that reason.
+The RTL was first frozen at commit 6faf488, where ``ROT_ITERATIONS`` was set to 12, and is frozen again at commit 7ff5fb4
+after three changes that sign-off runs called for. The lane's outline is fixed at 1,840.32 x 782.46 um (core 1,830.72 x
+774.90 um, 51.86% at the frozen netlist) and the die at 4,968.96 x 1,666.98 um. After freeze an RTL change needs a reason
+from a report, a review or a failing test, and is recorded with that reason.
 
-The first sign-off run of the routed top calls for two such changes, which wait for the next build of both levels:
+The changes after the first freeze:
 
 - Each clock gate with reset registers behind it opens while its reset is asserted (``mda_lane``, ``mda_bank`` and
-  ``mda_result_unit``), so that simulation with random register starts resets them as the silicon does (design review R-6).
+  ``mda_result_unit``), so that simulation with random register starts resets them as the silicon does (design review R-6,
+  commit 4b54c88).
 - The ready outputs of the register port are held low by the synchronized register-domain reset instead of the
-  ``axi_rst_n`` pin, so that no raw reset reaches the handshake registers and their clock gates (crossings check).
+  ``axi_rst_n`` pin, so that no raw reset reaches the handshake registers and their clock gates (the top's crossings
+  check, commit 4b54c88).
+- The lane's last-bin test compares the bin count with N - 1 held in a register instead of incrementing the count, because
+  it feeds the root clock gate's enable, which missed setup by 0.449 ns at the lane's sign-off after the first change
+  (commit 7ff5fb4). The module's outputs and registers are unchanged: ``make prove-last-bin`` proves the module before and
+  after the change equivalent.

@@ -117,3 +117,58 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_first_pass.rst
+   * - lane-build-4 to lane-build-7
+     - mda_lane
+     - 4b54c88, then flow and RTL steps
+     - GDS, sign-off slack check
+     - -0.449 to -0.102
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - lane_second_pass.rst
+   * - lane-build-8
+     - mda_lane
+     - 7ff5fb4 (RTL freeze)
+     - sign-off (all checks pass; record renewed)
+     - +0.477
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 398,566
+     - lane_second_pass.rst
+   * - top-trial-stock
+     - mda_top
+     - b28777e, trial placement
+     - global route (stopped, 125 overflow)
+     - --
+     - --
+     - --
+     - 125
+     - --
+     - --
+     - top_second_pass.rst
+   * - top-trial-rootdelay
+     - mda_top
+     - b28777e, TOP_CLOCK_ROOT_DELAY=1
+     - global route
+     - -0.41 (estimate)
+     - --
+     - +0.05 (estimate)
+     - 0
+     - --
+     - --
+     - top_second_pass.rst
+   * - top-build-2
+     - mda_top
+     - 33f8151, lane of lane-build-8
+     - global route (stopped, 173 overflow)
+     - --
+     - --
+     - --
+     - 173
+     - --
+     - 499,648 at placement
+     - top_second_pass.rst

@@ -7,60 +7,68 @@ and sums the in-band EVM and notch NPR totals, with a record sequencer and an AX
 
 ![Routed top, Metal3 to TopMetal2: four lanes around the bank spine](runs/top_routed.png)
 
-The design is **not signed off**. The lane partition `mda_lane` passes the full sign-off (SIGNOFF PASS, both modes, DRC and
-LVS included). The top `mda_top` has been routed to GDS and run through the full sign-off once (SIGNOFF FAIL). Its failing
-items are listed in `signoff/pending` and explained in `runs/top_first_pass.rst`, so the subsystem as a whole is not signed
-off.
+The design is **not signed off**. The lane partition `mda_lane` passes the full sign-off on the frozen RTL (SIGNOFF PASS,
+both modes, DRC and LVS included, run lane-build-8). The top `mda_top` was routed to GDS and run through the full sign-off
+once, on the RTL before the last three changes (SIGNOFF FAIL, run top-build-1). Its build from the frozen RTL stopped at
+global route (run top-build-2). The top's failing items are listed in `signoff/pending` and explained in
+`runs/top_first_pass.rst` and `runs/top_second_pass.rst`, so the subsystem as a whole is not signed off.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.178 ns, hold +0.032 ns (fast), extracted | runs: lane-build-3 (sign-off) |
-| core clock, top | as above | setup -3.84 ns (slow), hold -0.38 ns (fast), extracted; -0.01 and +0.05 ns at global route | runs: top-build-1 (sign-off) |
+| core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.477 ns, hold +0.002 ns (fast), extracted | runs: lane-build-8 (sign-off) |
+| core clock, top | as above | setup -3.84 ns (slow), hold -0.38 ns (fast), extracted, on the RTL before freeze; top-build-2 stopped at global route | runs: top-build-1 (sign-off), top-build-2 |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
-| lane utilization at RTL freeze | 52% | 51.85% on the fixed outline (1,840.32 x 782.46 um); 55.1% routed | runs: lane-trial-12, lane-build-3 |
+| lane utilization at RTL freeze | 52% | 51.86% on the fixed outline (1,840.32 x 782.46 um) at the frozen netlist | runs: lane-build-8 |
 | plain channel between lanes | at most 60 um | 56.70 um | `make top-check-floorplan` |
-| lane size | planned 34,000 cells | 26,518 logic cells synthesized, 29,528 placed | runs: lane-build-3 |
-| idle standard-cell power | at most 15% of the workload's | 8.41% after DONE, 8.41% armed, 9.22% in a pause (routed netlists of both levels, 99.4% of pins annotated) | `make idle-ratio`, top-build-1 |
-| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.086% (VDD), 0.075% (VSS); top 0.188% (VDD), 0.856% (VSS); added 0.274% and 0.931% | runs: lane-build-3, top-build-1; `make ir-total` |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 27 and 17 | `make function` |
+| lane size | planned 34,000 cells | 27,184 logic cells synthesized (35,439 with buffers and ties) | runs: lane-build-8 |
+| idle standard-cell power | at most 15% of the workload's | 8.41% after DONE, 8.41% armed, 9.22% in a pause (routed netlists of top-build-1 and lane-build-3, 99.4% of pins annotated) | `make idle-ratio`, top-build-1 |
+| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.188% (VDD), 0.856% (VSS); added with the lane of lane-build-3, 0.274% and 0.931% | runs: lane-build-8, top-build-1; `make ir-total` |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
-| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL in 8 checks, each listed in `signoff/pending` | runs: lane-build-3, top-build-1 |
+| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL in 8 checks, each listed in `signoff/pending` | runs: lane-build-8, top-build-1 |
 
-Figures come from the commits and runs named in `runs/index.rst`; the RTL is frozen at 6faf488.
+Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 7ff5fb4 (first frozen at 6faf488,
+then changed three times for the reasons that the specification lists under RTL freeze).
 
 ## What is closed and what is open
 
 Closed: specification and interface, reference model, full RTL of both levels (frozen), a self-checking testbench whose ten
-runs pass on the RTL, mutants and coverage above their bars, both latencies on the RTL and on the routed netlists, `ROT_ITERATIONS`
-set to 12 from measured counts, the lane signed off, the top routed to GDS and run through the full sign-off once, and the
-review table's tests for DR-1 to DR-8 and R-1 to R-5.
+runs pass on the RTL, a lane-level bench, mutants and coverage above their bars, both latencies on the RTL and on the routed
+netlists, every bench run from 20 random register starts, `ROT_ITERATIONS` set to 12 from measured counts, the lane signed
+off on the frozen RTL, the top routed to GDS and run through the full sign-off once, and the review table's tests for DR-1 to
+DR-8 and R-1 to R-6.
 
-Open on the top (run top-build-1, `runs/top_first_pass.rst`; each sign-off item is a row of `signoff/pending`):
+Open on the top (each sign-off item is a row of `signoff/pending`):
 
-- DRC and LVS. Rows of cells touch the banks' pin edges, where each bank has Metal1 within 0.2 um of its outline. LVS finds a
-  wire on each bank's inner Metal1, and DRC finds 4,618 well and implant markers along those edges. Cutting the rows with a
-  0.5 um vertical halo removes every such row and still closes global routing (run top-rowfix-grt); it is not yet routed.
-- Timing and electrical. Extracted, setup misses by 3.84 ns at the slow corner and hold by 0.38 ns at the fast corner. The
-  worst paths are bank clock-gate enables and the reset tree on weak drivers. Register clock slew reaches 561 ps against
-  150 ps, and the `clk` port registers spread 0.78 ns. The top's registers spread 2.9 ns in clock arrival at the slow corner, extracted.
-  One round of the scripted ECO on the routed database (`make top-eco`) touched 3,825 nets and was stopped, not converging.
-- Gate-level simulation with random register starts (review case R-6). The RTL change is known and was tried on a copy.
-- `axi_rst_n` reaches three handshake registers through the ready terms without a synchronizer (crossings).
-- Flat timing across both levels shows a hold miss of 0.24 ns at the fast corner on the lane-to-top update bus that the lane's
-  views hide, and 826 drivers without parasitics.
+- Clock tree. The tree builder balances on placement estimates that draw a clock net straight across a bank, while every
+  vertical layer below TopMetal1 is blocked there, so the routed nets between strips of the spine run round the banks on
+  weak gate outputs. At global route the top's `clk` registers spread over 3.4 ns (trial, `runs/top_second_pass.rst`), and
+  extracted in top-build-1 over 2.9 ns. Setup (-3.84 ns), hold (-0.38 ns), register clock slew (561 ps against 150 ps)
+  and port skew (0.78 ns against 0.5 ns) of top-build-1 follow from it. Holding clock nets to Metal5 and TopMetal1
+  overflowed global routing.
+- Global routing of the build from the frozen RTL (top-build-2) overflowed by 173 gcells, most in the 20.16 um strips
+  between the die's side edges and the lanes, where each bin stream input carries an input buffer, a hold delay cell, a
+  port buffer and two antenna diodes.
+- DRC and LVS of top-build-1 (rows touching the banks' pin edges). The rows now stop 0.5 um short of the banks; no routed
+  top has confirmed it yet.
+- Gate-level simulation with random register starts and the crossings check on the top: fixed in the RTL (commit
+  4b54c88, `make bench-random` and the lane's sign-off pass), not yet confirmed by a top sign-off run.
+- Flat timing across both levels (top-build-1) shows a hold miss of 0.24 ns at the fast corner on the lane-to-top update
+  bus that the lane's views hide, and 826 drivers without parasitics.
 
 Weaknesses:
 
-- The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3), which sign-off reads. The kit's
-  newer copy (revision 0.1.4) gives the lane a setup slack of -0.153 ns at the slow corner
-  (`u_products.reference_data[3]` to `real_real[29]`).
-- A stricter copy of the kit's antenna deck (`make antenna-strict`) finds two gates inside each lane's SRAM
-  `u_period_acc.u_sum_high` at a ratio of 242.8 on Metal3. The SRAM alone passes, so the lane's net into it is the cause. The
-  top's own wiring has no such gate.
+- The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3), which sign-off reads. With the
+  kit's newer copy (revision 0.1.4) lane-build-3 read -0.153 ns of setup at the slow corner; the frozen lane was not
+  timed with it.
+- The lane's hold at the fast corner passes by 1.7 ps (lane-build-8).
+- A stricter copy of the kit's antenna deck (`make antenna-strict`) found, in the top's GDS of top-build-1, two gates
+  inside each lane's SRAM `u_period_acc.u_sum_high` at a ratio of 242.8 on Metal3. The lane's own GDS (lane-build-8) has no
+  gate over 200, so the top's wiring on the lane's pins is part of the cause; the net was not traced.
 - The IR figures are static, with the supplies taken as ideal over every TopMetal2 pin shape of the top; no bump or pad
   plan exists yet.
 - The top's spine was widened from 1,000 um to 1,248 um (die 4,968.96 x 1,666.98 um) because global routing of the 108 um
@@ -89,7 +97,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`$P
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools. It runs the model's self-test, regenerates the
-vectors and compares them, counts both latencies, runs the four-state reset simulation, runs the bench with coverage and
+vectors and compares them, counts both latencies, runs the four-state reset simulation and every bench run from 20 random
+register starts (`make bench-random`), runs the bench with coverage and
 mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`), takes the lane through placement with its
 constraint, macro, supply and floorplan checks, places the top, runs `signoff run --early` on both placed levels and checks
 the top's floorplan.
@@ -97,6 +106,7 @@ the top's floorplan.
 Other targets: each stage of each level (`make lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
 lane-views lane-signoff`, `make top-synth top-floorplan top-place top-cts top-route top-final top-signoff`), `make bench`,
 `make coverage`, `make latency`, the own checks (`make fourstate fourstate-netlist latency-netlist idle-ratio flat-timing
-scan-shift clock-tree tm2-spacing ir-total antenna-strict`), `make top-eco` (one scripted repair round on the routed top, in
+scan-shift clock-tree tm2-spacing ir-total antenna-strict bench-random prove-last-bin`), `make top-tree-variant` (the
+tree and global route again from a placed top, in a flow variant of its own, with the clock report after each), `make top-eco` (one scripted repair round on the routed top, in
 a flow variant of its own) and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and every own
 check. `signoff/pending` lists every sign-off item that fails today and the own checks that fail, with their figures.
