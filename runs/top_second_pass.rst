@@ -101,4 +101,28 @@ cells are there because the stream inputs have a minimum input delay of 0 and th
 
 Not done in this pass: detailed routing, GDS and the sign-off run of the top on the frozen RTL, so the gate-level,
 crossings, DRC and LVS fixes are not yet confirmed on the top. A variant with the platform's footprint matching
-(``TOP_MATCH_CELL_FOOTPRINT=1``) was started from the same placement to see whether the overflow follows the sizing change.
+(``TOP_MATCH_CELL_FOOTPRINT=1``, tree and global route from the same placement) had 132 overflow after ten congestion
+iterations, in the same places (59 of 86 reported gcells at the side edges), and was stopped: the sizing change is not the
+cause.
+
+Stream port strip
+-----------------
+
+The port step added a buffer in front of every port whose net ended on a hold delay cell. A hold delay cell is itself a
+buffer, so the step now counts it as the port's buffer (``port_buffers.tcl``). The global route of top-build-2's tree was
+run again with that change (variant ``edge``, ``do-grt`` from the same tree): 6 port buffers were added instead of 203, the
+side edges had no overflow left after ten congestion iterations (28 in the spine), and the route closed with none::
+
+    Total          1920463        502217           26.15%             0 /  0 /  0
+
+After the repair that follows the antenna diodes, setup read -0.32 ns and hold +0.03 ns (both corners loaded), with a few
+fanout misses that count diodes. The clock report on that route shows the tree's problem unchanged (slow corner)::
+
+    lane 0 pin  1.440  registers  3.848 to  4.066 ns
+    banks                      8  min  4.272  mean  4.914  max  6.499 ns
+    flops on axi_clk         425  min  2.970  mean  3.143  max  3.507 ns
+    flops on clk            4385  min  3.457  mean  4.367  max  6.502 ns
+
+That route was not taken further: with the top's registers spread over 3 ns, detailed routing would only repeat the
+timing failures of top-build-1. The signoff check of port buffers has not yet judged a hold delay cell as a port's
+buffer.

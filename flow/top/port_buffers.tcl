@@ -2,7 +2,9 @@
 # Ports that synthesis saw unread or tied (the top's scan chain ends, which are stitched after
 # placement, and test_mode, which the flow's constraints hold by case analysis) have no port
 # buffer. Each port that is wired to logic gets one beside its pin. Clock ports are left to the
-# tree and constant outputs to their tie cells.
+# tree and constant outputs to their tie cells. A port whose only load is a hold delay cell, itself
+# a buffer, gets none: in top-build-2 the 64 such buffers beside each pair of lanes' stream pins
+# crowded the strip between the die edge and the lanes, where global routing overflowed.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER)]
@@ -19,6 +21,7 @@ foreach bterm [$block getBTerms] {
   foreach pin [$net getITerms] {
     set master [[$pin getInst] getMaster]
     if {[string match sg13g2_buf* [$master getName]] && [llength [$net getITerms]] == 1} { set buffered 1 }
+    if {[string match sg13g2_dlygate* [$master getName]] && [llength [$net getITerms]] == 1} { set buffered 1 }
     if {[string match sg13g2_tie* [$master getName]]} { set buffered 1 }
   }
   if {$buffered} continue
