@@ -51,8 +51,9 @@ Open on the top (each sign-off item is a row of `signoff/pending`):
   and port skew (0.78 ns against 0.5 ns) of top-build-1 follow from it. Holding clock nets to Metal5 and TopMetal1
   overflowed global routing.
 - Global routing of the build from the frozen RTL (top-build-2) overflowed by 173 gcells, most in the 20.16 um strips
-  between the die's side edges and the lanes, where each bin stream input carries an input buffer, a hold delay cell, a
-  port buffer and two antenna diodes.
+  between the die's side edges and the lanes, where each bin stream input carried an input buffer, a hold delay cell, a
+  port buffer and two antenna diodes. With a hold delay cell counted as the port's buffer the same tree routed globally
+  with no overflow (setup -0.32 ns, hold +0.03 ns); it was not routed further because of the clock tree.
 - DRC and LVS of top-build-1 (rows touching the banks' pin edges). The rows now stop 0.5 um short of the banks; no routed
   top has confirmed it yet.
 - Gate-level simulation with random register starts and the crossings check on the top: fixed in the RTL (commit
