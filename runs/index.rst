@@ -131,7 +131,7 @@ area is standard-cell area. A dash means the stage was not reached.
    * - lane-build-8
      - mda_lane
      - 7ff5fb4 (RTL freeze)
-     - sign-off (all checks pass; record renewed)
+     - sign-off (SIGNOFF PASS, record renewed)
      - +0.477
      - 0
      - +0.002

@@ -87,7 +87,11 @@ The full run (``signoff run signoff/mda_lane.toml``, both modes, DRC and LVS inc
             fail wire_length_um: 9.8814e+05, recorded as 9.5506e+05 (within 1.91e+04)
 
 The record check compares with the figures of lane-build-3, on the RTL before the changes, so the lane's rows of
-``runs/signoff.csv`` were written again by a full run with ``--record``.
+``runs/signoff.csv`` were written again by a second full run with ``--record`` on the same GDS, which ended::
+
+    PASS  drc          3 of 3 items passed, 4974 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mda_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1

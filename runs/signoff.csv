@@ -9,15 +9,15 @@ mda_lane,bench_idle_done_start_ns,39166.6
 mda_lane,bench_idle_pause_end_ns,314547
 mda_lane,bench_idle_pause_start_ns,300635
 mda_lane,bench_throughput_mbins_s,460.03
-mda_lane,cell_area_um2,392204
+mda_lane,cell_area_um2,398566
 mda_lane,core_area_um2,1.41862e+06
 mda_lane,die_area_um2,1.43998e+06
 mda_lane,excepted_endpoints,0
 mda_lane,exceptions,4
-mda_lane,hold_slack_ns,0.03153
+mda_lane,hold_slack_ns,0.001683
 mda_lane,period_ns,8.695
-mda_lane,power_mw,8.6278
-mda_lane,setup_slack_ns,0.177732
-mda_lane,synth_cells,34480
-mda_lane,timed_endpoints,11130
-mda_lane,wire_length_um,955060
+mda_lane,power_mw,8.71929
+mda_lane,setup_slack_ns,0.477187
+mda_lane,synth_cells,35439
+mda_lane,timed_endpoints,11190
+mda_lane,wire_length_um,988140
