@@ -23,3 +23,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Lane outline at 52% utilization, fixed at RTL freeze: 1,840.32 x 782.46 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1440000.0

@@ -60,3 +60,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_throughput_mbins_s"
 min = 460.0
+
+# Die outline from the lane outlines at 52% utilization, fixed at RTL freeze: 4,968.96 x 1,666.98 um.
+[[goal]]
+figure = "die_area_um2"
+max = 8283200.0
