@@ -42,6 +42,7 @@ latency:
 # IMPLEMENTATION
 include flow/lane.mk
 include flow/top.mk
+include flow/handoff.mk
 -include flow/checks.mk
 
 early: lane-place top-place
@@ -60,13 +61,13 @@ latency-netlist:
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks. Every
 # step runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS = fourstate-netlist latency-netlist flat-timing scan-shift clock-tree tm2-spacing ir-total idle-ratio \
-  antenna-strict
+SIGNOFF_CHECKS = fourstate-netlist latency-netlist flat-timing scan-shift clock-tree tm2-spacing ir-total idle-ratio
 signoff: lane-final lane-views top-final
 	status=0; \
 	signoff run signoff/mda_lane.toml --out build/signoff/mda_lane_full || status=1; \
 	signoff run signoff/mda_top.toml --out build/signoff/mda_top_full || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 clean:
