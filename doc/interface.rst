@@ -2,8 +2,8 @@ Interface
 =========
 
 Peregrine-MDA is seen from outside through four bin streams, one AXI4-Lite register port, one interrupt and the scan ports.
-This note gives every port of both levels, the register map and the outcome wherever two requests can meet on one address or
-resource. Numeric formats and the processing itself are in the specification.
+Software programs the settings registers, writes START, streams the spectra, waits for DONE, writes RESULT and reads the
+results. Numeric formats and the processing itself are in the specification.
 
 Clocks and resets
 -----------------
@@ -53,9 +53,10 @@ Four AXI4-Stream slave ports without ``tready``, ``s_bin0_*`` to ``s_bin3_*``, o
      - 1
      - Marks bin N-1, the last bin of a period.
 
-The block never stalls a stream. The stream contract (bins of one period on consecutive cycles, ``tlast`` exactly on bin N-1, the
-four streams cycle aligned) is checked, and a breach ends the measurement with an error (see the specification, "Error
-detection").
+The block never stalls a stream. Bins are taken only while a measurement runs. Before START, after the last period and
+while the core is in reset the streams are ignored. After START every lane begins with the first valid bin after
+the next ``tlast``. The stream contract (bins of one period on consecutive cycles, ``tlast`` exactly on bin N-1, the four
+streams cycle aligned) is checked, and a breach ends the measurement with ERROR (see the specification, "Error detection").
 
 Register port
 ~~~~~~~~~~~~~
@@ -105,9 +106,10 @@ AXI4-Lite slave on ``axi_clk``, 32-bit data, 16-bit byte address. The protection
      - out
      - 2
 
-Address bits [1:0] are ignored. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). The slave handles one transaction at a time.
-A write address and its data may arrive in either order or together. When a read and a write are both presented, the write is
-served first, so a read of the same register returns the written value.
+Address bits [1:0] are ignored. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``), and a read answered with SLVERR
+returns 0. A write address and its data may arrive in either order or together. The port holds one write address, one write
+data and one read address at a time, and serves one transfer at a time. Its readies are low while a transfer is being
+served and until its response has been taken. The order of transfers that meet is given under "Requests that meet".
 
 Interrupt and test
 ~~~~~~~~~~~~~~~~~~
@@ -122,7 +124,7 @@ Interrupt and test
    * - ``irq``
      - out
      - 1
-     - Level, high while any enabled bit of IRQ_STATUS is set. Driven by a ``clk`` register.
+     - Level, high while any enabled bit of IRQ_STATUS is set. Driven by a ``clk`` register, one cycle after the bit.
    * - ``scan_en``
      - in
      - 1
@@ -194,11 +196,11 @@ lane's inner edge. All ports are on ``clk``.
    * - ``ctl_start``
      - in
      - 1
-     - One-cycle pulse. Arms the lane for a measurement.
+     - One-cycle pulse. Arms the lane for a measurement and clears ``sts_done`` and ``sts_frame_err``.
    * - ``ctl_abort``
      - in
      - 1
-     - One-cycle pulse. Ends an armed or running measurement.
+     - One-cycle pulse. Ends an armed or running measurement, or the final readout.
    * - ``ctl_parity``
      - in
      - 1
@@ -230,7 +232,7 @@ lane's inner edge. All ports are on ``clk``.
    * - ``asp_rd_en``, ``asp_rd_addr``
      - in
      - 1, 9
-     - Autospectrum read request. Served only while the lane is idle.
+     - Autospectrum read request, one per cycle at most. Served only while the lane is idle.
    * - ``asp_rd_data``
      - out
      - 32
@@ -238,7 +240,7 @@ lane's inner edge. All ports are on ``clk``.
    * - ``sts_ready``
      - out
      - 1
-     - The lane is out of reset.
+     - The lane is out of reset, three edges after its ``rst_n`` rises.
    * - ``sts_armed``
      - out
      - 1
@@ -254,11 +256,11 @@ lane's inner edge. All ports are on ``clk``.
    * - ``sts_done``
      - out
      - 1
-     - The last update of the final readout has left the port register. Cleared by ``ctl_start``.
+     - The last update of the final readout has left the port register.
    * - ``sts_frame_err``
      - out
      - 1
-     - A framing error stopped the lane. Cleared by ``ctl_start``.
+     - A framing error stopped the lane.
    * - ``sts_period``
      - out
      - 1
@@ -272,14 +274,29 @@ lane's inner edge. All ports are on ``clk``.
      - 4, 4
      - The lane's four chains.
 
+The lane registers ``ctl_start`` at its edge and copies ``cfg_*`` at the next edge, so the settings must hold their values
+from the cycle of ``ctl_start`` through the cycle after it. The top keeps them stable for the whole measurement.
+
+At the lane's own ports these requests can meet. The top never sends the first two, and it reads the autospectrum only while
+no measurement runs.
+
+- ``ctl_start`` and ``ctl_abort`` in one cycle: the abort wins and the lane is left idle.
+- ``ctl_start`` while the lane is armed or running: the lane is armed again with cleared counters. Updates already in its
+  pipeline still leave.
+- ``ctl_abort`` during the final readout: the readout stops and ``sts_done`` does not rise.
+- ``asp_rd_en`` while the lane is armed, running or draining: the request is dropped and ``asp_rd_data`` keeps its value.
+
+These outcomes are read from the RTL and were not simulated.
+
 Pin sides are given in the specification ("Floorplan"). The lane's port budgets are derived there as well.
 
 Registers
 ---------
 
 All registers are 32 bits wide. Reads of unused bits return 0. Bytes whose ``wstrb`` bit is low are not written. An address that
-is not listed gives SLVERR for both reads and writes, and so does a write to a read-only register. The register-domain registers
-(RW below) are reset by ``axi_rst_n``. The core registers (status, interrupt status, results) are reset by ``rst_n``.
+is not listed gives SLVERR for both reads and writes, and so does a write to a read-only register or a window. The
+register-domain registers (RW below) are reset by ``axi_rst_n``. The core registers (status, interrupt status, results) are
+reset by ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +420,11 @@ is not listed gives SLVERR for both reads and writes, and so does a write to a r
      - BANK window
      - RO
      - --
-     - Bank word of lane L, bin k: h = 0 real part, h = 1 imaginary part, 32 bits signed. Holds S_yx after a measurement
-       and G after a result pass.
+     - Bank word of lane L, bin k (0 to 511): h = 0 real part, h = 1 imaginary part, 32 bits signed.
+
+The settings registers (BINS to NOTCH_i) store any value that is written. START checks N, P and R and copies every setting
+into the core, and the measurement and its result pass use only that copy. A setting written after START therefore changes
+neither the running measurement nor the result pass of that measurement, even when it is written between DONE and RESULT.
 
 STATUS fields:
 
@@ -419,10 +439,10 @@ STATUS fields:
      - The top and every lane are out of reset.
    * - [1]
      - ARMED
-     - START was taken, the lanes wait for the first period.
+     - START was taken and the lanes wait for the first period, or an ABORT of an armed measurement is still draining.
    * - [2]
      - RUNNING
-     - The lanes take periods or the final readout drains.
+     - The lanes take periods or the pipelines drain, after the last period or after ABORT or an error.
    * - [3]
      - DONE
      - The last measurement finished without error or abort. Cleared by START.
@@ -449,14 +469,64 @@ STATUS fields:
      - A bank saw two requests in one cycle. Cleared by START.
    * - [24:16]
      - RECORD
-     - Records whose last period has started, in the current or last measurement.
+     - Records whose last period has started in the current or last measurement. Cleared by START.
+
+Exactly one of DONE, ERROR and ABORTED is set once a measurement has finished. ERROR takes precedence over ABORTED when an
+error is detected before the measurement finishes, and a finish with a lane that never raised its done status is an ERROR as
+well.
+
+IRQ_STATUS bits are set at the finish of a measurement (DONE or ERROR, none for ABORTED) and at the end of a result pass
+(RESULT_DONE). Only a written 1 and ``rst_n`` clear them, so START leaves them as they are.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - read through
+     - format
+     - valid
+     - changed by
+   * - cross spectrum S_yx of lane L, bin k
+     - BANK window
+     - two 32-bit signed parts
+     - from DONE until the result pass reaches the bin
+     - the result pass, and the first record of the next measurement
+   * - gain G of lane L, bin k
+     - BANK window
+     - two Q16.16 signed parts, saturated
+     - from RESULT_DONE
+     - the first record of the next measurement
+   * - autospectrum of lane L, bin k (S_yy, or S_xx for the reference lane)
+     - ASP window
+     - 32 bits unsigned
+     - from DONE
+     - the first record of the next measurement
+   * - RES_SUM_L, COH_SUM_L, NOTCH_SUM_L, INBAND_SUM_L
+     - result registers
+     - 48 bits signed, wrapping
+     - from RESULT_DONE
+     - cleared when RESULT is taken, running values during the pass
+   * - FLOOR_COUNT_L, CLAMP_COUNT_L
+     - result registers
+     - 10 bits unsigned
+     - from RESULT_DONE
+     - cleared when RESULT is taken, running values during the pass
+
+The arithmetic of every result is in the specification ("Result unit"). The windows cover bins 0 to 511. A bin at or above
+the N of the last measurement holds what an earlier measurement left there, or an undefined value after power-up. After a
+measurement that ended with ERROR or ABORTED, the bank and autospectrum words of its bins are undefined. A result register
+keeps its value over a START, an ABORT and a register-domain reset, and reads 0 after ``rst_n``.
 
 Commands and windows
 --------------------
 
-START, RESULT, ABORT, IRQ_STATUS writes and window reads are carried to the core one at a time. The core decides there, on
-``clk``, whether to take or refuse each one, in the order in which the register port accepted them. An access is finished,
-including its response, before the next one is carried over.
+START, RESULT, ABORT, IRQ_STATUS writes and window reads need the core. The register port carries them to the core one at a
+time as a request toggle with its payload held, the core decides on ``clk`` whether to take or refuse each one, and the
+register port sends the response once the core has answered. A CMD write selects its command from bits [2:0] of byte 0, so a
+CMD write whose ``wstrb[0]`` is low carries no command.
 
 .. list-table::
    :header-rows: 1
@@ -473,11 +543,11 @@ including its response, before the next one is carried over.
      - The core is ready, the last measurement ended with DONE, and its result pass has not been taken yet.
      - SLVERR, nothing changes.
    * - ABORT
-     - Always, when the core is ready. An armed or running measurement ends with ABORTED once the pipelines have drained.
-       With nothing running it has no effect.
+     - The core is ready. An armed or running measurement ends with ABORTED once the pipelines have drained. With no
+       measurement armed or running, ABORT has no effect, and a result pass is never stopped by it.
      - SLVERR while the core is in reset.
    * - IRQ_STATUS write
-     - The core is ready.
+     - The core is ready. Bits [2:0] of byte 0 clear the matching bits.
      - SLVERR while the core is in reset.
    * - window read
      - The core is ready, no measurement is armed or running and no result pass runs.
@@ -485,13 +555,64 @@ including its response, before the next one is carried over.
    * - window write
      - never
      - SLVERR.
+   * - CMD write with no command bit (bits [2:0] zero, or ``wstrb[0]`` low)
+     - always, OKAY, no effect
+     - --
+   * - CMD write with more than one command bit
+     - never
+     - SLVERR, no command is taken.
 
-More than one command bit in one CMD write gives SLVERR and no command is taken. A CMD write with no command bit set is
-answered OKAY and has no effect. Writes to the settings registers are always taken. They change only the next START's copy,
-so a measurement or result pass in progress is never affected.
+Writes to the settings registers and IRQ_ENABLE, and reads of every register but the windows, are answered by the register
+port alone, also while the core is in reset.
 
-Results after a refused or aborted measurement: the bank and autospectrum words and the result registers are left as they are.
-Their contents are then undefined for the bins of the aborted measurement.
+Requests that meet
+------------------
+
+The register port serves transfers one at a time in the order in which they become complete. A read is complete when its
+address has been taken, and a write when both its address and its data have been taken. Because the core receives one request
+at a time, the outcomes below follow from that order and from the state that the core has when the request reaches it.
+Every row but the last was run in RTL simulation by the directed testbench ``tests/collisions/mda_collisions_tb.sv``, by the
+project's testbench, or by both. The last one is read from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - A write and a read that become complete in the same cycle, to any addresses
+     - The write is served first, and its response comes before the read's. A read of the register just written returns the
+       new value. With a command, the read sees the state after the command: a window read is refused after a START or
+       RESULT and served after an ABORT with nothing running, and a STATUS read shows ARMED after START.
+   * - A read address taken while only the address or only the data of a write has been taken
+     - The read waits until the write is complete and answered. A master must therefore not hold back the rest of a write
+       while it waits for a read response.
+   * - A read that becomes complete one or more cycles before a write
+     - The read is served first.
+   * - An IRQ_STATUS write and an IRQ_STATUS read in the same cycle
+     - The read returns the value after the clear.
+   * - START while a measurement is armed or running, including one that ABORT has ended but whose pipelines still drain
+     - SLVERR. After ABORT, STATUS keeps ARMED or RUNNING until the pipelines have drained and then shows ABORTED, from
+       which point START is taken.
+   * - ABORT in the cycle in which the measurement finishes, or later
+     - The measurement ends with DONE and its interrupt, and the ABORT has no effect. ABORT taken one cycle before the finish
+       ends the measurement with ABORTED. Both orders are legal, and software reads STATUS to learn which one happened.
+   * - ABORT and a stream error in the same measurement
+     - ERROR, with the ERROR interrupt.
+   * - START, RESULT or ABORT during a result pass
+     - START and RESULT are refused with SLVERR. ABORT is answered OKAY and has no effect. The pass and its results are
+       unchanged.
+   * - RESULT a second time for one measurement
+     - SLVERR. The gains in the banks and the result registers are unchanged.
+   * - START after DONE without RESULT
+     - START is taken, and the result pass of the earlier measurement can no longer be taken. RESULT is refused until the new
+       measurement ends with DONE.
+   * - An IRQ_STATUS clear in the same cycle as the setting of the same bit
+     - The bit stays set.
+   * - A window read during a measurement or a result pass
+     - SLVERR with data 0. The bank and autospectrum ports serve the pipeline or the result pass alone.
+   * - A result register read during a result pass
+     - The running value. The two words of a 48-bit sum are read in separate transfers and can belong to different bins, so
+       results are read after RESULT_DONE.
 
 Resets of one domain
 --------------------
@@ -502,17 +623,42 @@ Resets of one domain
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The core, the lanes and the core ends of every handshake are reset. A measurement or result pass in progress is lost and
-       STATUS reads 0 (CORE_READY low) until the top and every lane are out of reset. A register-port access that was waiting
-       for the core ends with SLVERR. Settings registers keep their values. SRAM contents are kept but undefined.
+     - The core, the lanes and the core ends of every handshake are reset. A measurement or result pass in progress is lost,
+       STATUS reads 0 until the top and every lane are out of reset, and the result registers and IRQ_STATUS read 0.
+       RESULT is refused until a new measurement ends with DONE. Settings registers and IRQ_ENABLE keep their values. SRAM
+       contents are kept but undefined.
    * - ``axi_rst_n`` alone
-     - The register port, the settings registers and IRQ_ENABLE are reset (``irq`` falls). The register ends of every handshake
-       are reset, and the core drops any response it still owes. A running measurement or result pass continues from the
-       core's copy of the settings, and its results are intact.
+     - The register port, the settings registers and IRQ_ENABLE are reset, so ``irq`` falls. The register ends of every
+       handshake are reset, and the core drops any response it still owes. A running measurement or result pass continues
+       from the core's copy of the settings. Its results are the same as without the reset, and its IRQ_STATUS bits are
+       set as usual.
    * - both
      - Everything above.
 
 While ``axi_rst_n`` is asserted the register port accepts no transfer (``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low). While ``rst_n`` is asserted, and until the top and every lane are out of reset, the lanes ignore their
-streams and the register port answers every request that needs the core (commands, IRQ_STATUS writes, window reads) with
-SLVERR. Settings registers, IRQ_ENABLE and ID stay accessible, and STATUS reads 0.
+``s_axi_arready`` are low). The readies rise 4 ``axi_clk`` edges after ``axi_rst_n`` rises, so the first transfer is taken at
+the fifth edge. The core is ready 7 ``clk`` edges after ``rst_n`` rises. Until then, and while ``rst_n`` is asserted, the lanes
+ignore their streams and the register port answers every request that needs the core with SLVERR. Settings registers,
+IRQ_ENABLE, ID and CMD writes with no command bit stay accessible, and STATUS reads 0.
+
+A reset in the middle of a transfer ends it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - outcome
+   * - any request that needs the core, with ``rst_n``
+     - SLVERR in most cycles. The core sees ``rst_n`` at once but the register port only two ``clk`` edges later, so a
+       request that reaches the core in those two cycles can be answered OKAY. Such a request leaves no trace, because the
+       core is already held in reset, in the same way as one taken just before the reset. No measurement starts without a
+       START written after the core is ready.
+   * - window read, with ``rst_n``
+     - SLVERR, or OKAY with the correct word.
+   * - any transfer, with ``axi_rst_n``
+     - The transfer ends without a response, as the AXI reset rules allow. A command that had reached the core before the
+       reset was taken, once, and one that had not is lost. STATUS tells which. A window read that had reached the core
+       finishes there and its data is dropped.
+   * - any access in the first ``axi_clk`` cycle after either reset
+     - Served as above: the readies are still low after ``axi_rst_n``, and a request that needs the core is refused until
+       CORE_READY is set after ``rst_n``.

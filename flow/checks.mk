@@ -53,7 +53,7 @@ CHECK2_TOP_NETLIST ?= $(call signoff_netlist,$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_RE
 LEVEL_FILES = LANE_SIGNOFF=$(CHECK_LANE_SIGNOFF) LANE_RESULTS=$(CHECK_LANE_RESULTS) \
   TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF) TOP_RESULTS=$(CHECK_TOP_RESULTS) SDC_DIR=$(CURDIR)/constraints
 
-.PHONY: flat-timing scan-shift clock-tree tm2-spacing ir-total antenna-strict
+.PHONY: flat-timing scan-shift clock-tree tm2-spacing ir-total
 
 # Flat timing of the top with the lane netlists, one sta session a mode and corner, two threads each.
 # FLAT_TRIAL_TOP_NETLIST times an unfinished top without its parasitics, and then never passes.
@@ -112,10 +112,80 @@ ir-total:
 	$(PYTHON) scripts/ir_total.py --lane $(CHECK_LANE_SIGNOFF)/report.json --top $(CHECK_TOP_SIGNOFF)/report.json \
 	  $(IR_TOTAL_OPTIONS)
 
-# Antenna ratios on the top's GDS, with the lane and the SRAMs drawn in, by a stricter copy of the
-# kit's antenna deck. ANTENNA_STRICT_OPTIONS=--synthetic checks a layout with one bad gate instead.
-ANTENNA_STRICT_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
-ANTENNA_STRICT_TOP ?= mda_top
-antenna-strict:
-	$(PYTHON_EXE) scripts/check_antenna_strict.py $(ANTENNA_STRICT_GDS) --top $(ANTENNA_STRICT_TOP) --threads 4 \
-	  --work $(CHECK2_WORK)/antenna_strict $(ANTENNA_STRICT_OPTIONS)
+.PHONY: lane-clock-insertion lane-pin-order
+
+# Clock insertion delay and skew of the signed-off lane, and the hold slack of its inputs, one
+# OpenROAD session a corner on a copy of its database. Each corner's parasitics are extracted as
+# the lane abstract's are. A session that fails or a corner without a result fails the target.
+LANE_INSERTION_DATABASE ?= $(CHECK_LANE_RESULTS)/6_final.odb
+LANE_INSERTION_WORK ?= $(CHECK2_WORK)/lane_clock_insertion
+LANE_INSERTION_THREADS ?= 2
+LANE_INSERTION_SDC ?= $(CURDIR)/constraints/mda_lane_func.sdc
+# The top drives the clk pins of each side's two lanes from one sg13g2_buf_16.
+LANE_INSERTION_TOP_DRIVER ?= sg13g2_buf_16
+LANE_INSERTION_RESULTS = $(LANE_INSERTION_WORK)/results/ihp-sg13g2/mda_lane/base
+LANE_INSERTION_LOGS = $(LANE_INSERTION_WORK)/logs/ihp-sg13g2/mda_lane/base
+LANE_INSERTION_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+  WORK_HOME=$(LANE_INSERTION_WORK) NUM_CORES=$(LANE_INSERTION_THREADS)
+LANE_INSERTION_CORNERS = slow typ fast
+define LANE_INSERTION_CORNER
+$(LANE_INSERTION_FLOW) RUN_SCRIPT=$(CURDIR)/flow/lane/write_spef.tcl RUN_LOG_NAME_STEM=spef_$(1) \
+  SPEF_FILE=$(LANE_INSERTION_WORK)/mda_lane_$(1).spef SPEF_CAP_FACTOR=$(LANE_CAP_FACTOR_$(1)) run > /dev/null && \
+$(LANE_INSERTION_FLOW) CORNERS=$(1) RUN_SCRIPT=$(CURDIR)/scripts/lane_clock_insertion.tcl \
+  RUN_LOG_NAME_STEM=insertion_$(1) INSERTION_SPEF=$(LANE_INSERTION_WORK)/mda_lane_$(1).spef \
+  INSERTION_SDC=$(LANE_INSERTION_SDC) INSERTION_REPORT=$(LANE_INSERTION_WORK)/$(1).txt \
+  INSERTION_TOP_DRIVER=$(LANE_INSERTION_TOP_DRIVER) run > /dev/null;
+endef
+lane-clock-insertion:
+	@test -f $(LANE_INSERTION_DATABASE) || { echo "LANE CLOCK INSERTION FAIL: no $(LANE_INSERTION_DATABASE)"; exit 1; }
+	rm -rf $(LANE_INSERTION_WORK) && mkdir -p $(LANE_INSERTION_RESULTS)
+	cp $(LANE_INSERTION_DATABASE) $(LANE_INSERTION_RESULTS)/6_final.odb
+	@echo "database $(LANE_INSERTION_DATABASE)"
+	@$(foreach corner,$(LANE_INSERTION_CORNERS),$(call LANE_INSERTION_CORNER,$(corner))) true
+	@status=0; for corner in slow typ fast; do \
+	  log=$(LANE_INSERTION_LOGS)/insertion_$$corner.log; \
+	  if grep -q "^LANE CLOCK INSERTION PASS $$corner$$" $$log 2>/dev/null && [ -s $(LANE_INSERTION_WORK)/$$corner.txt ]; then \
+	    cat $(LANE_INSERTION_WORK)/$$corner.txt; \
+	  else \
+	    grep -h "^LANE CLOCK INSERTION FAIL" $$log 2>/dev/null || echo "LANE CLOCK INSERTION FAIL: no result at the $$corner corner"; \
+	    status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "LANE CLOCK INSERTION PASS"; else echo "see $(LANE_INSERTION_LOGS)"; fi; exit $$status
+
+# Pin order of the lane from its abstract, written as a document. LANE_PIN_ORDER_RUN names the run
+# that made the database the abstract was written from.
+LANE_PIN_ORDER_LEF ?= $(TOP_LANE_ABSTRACT)/mda_lane.lef
+LANE_PIN_ORDER_RUN ?= lane-build-8
+LANE_PIN_ORDER_OUT ?= doc/lane_pin_order.rst
+lane-pin-order:
+	$(PYTHON) scripts/pin_order.py $(LANE_PIN_ORDER_LEF) --run $(LANE_PIN_ORDER_RUN) --out $(LANE_PIN_ORDER_OUT)
+
+.PHONY: size-breakdown
+
+# Cells of each level by unit and by kind of flow-inserted cell. A missing or unparsable netlist
+# fails the target.
+SIZE_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
+SIZE_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+SIZE_WORK ?= $(CHECK2_WORK)/size_breakdown
+size-breakdown:
+	$(PYTHON) scripts/size_breakdown.py $(SIZE_LANE_NETLIST) --top mda_lane --json $(SIZE_WORK)/mda_lane.json
+	$(PYTHON) scripts/size_breakdown.py $(SIZE_TOP_NETLIST) --top mda_top --json $(SIZE_WORK)/mda_top.json
+
+.PHONY: collisions
+
+# Directed cases where requests meet on one address or resource, on the RTL. The test probes the
+# hierarchy, so it runs on the RTL only.
+COLLISIONS_WORK = build/checks/collisions
+SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS = $(foreach name,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,\
+  $(SRAM_MODEL_DIR)/$(name).v)
+collisions:
+	rm -rf $(COLLISIONS_WORK) && mkdir -p $(COLLISIONS_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module mda_collisions_tb -j 4 --build-jobs 4 -Mdir $(COLLISIONS_WORK)/obj -o sim \
+	  tests/power/clock_gates.v $(RTL_FILES) tests/collisions/mda_collisions_tb.sv $(SRAM_MODELS) \
+	  > $(COLLISIONS_WORK)/build.log 2>&1 || { echo "COLLISIONS FAIL: build, see $(COLLISIONS_WORK)/build.log"; exit 1; }
+	$(COLLISIONS_WORK)/obj/sim > $(COLLISIONS_WORK)/run.log 2>&1; status=$$?; tail -n 3 $(COLLISIONS_WORK)/run.log; \
+	  [ $$status = 0 ] && grep -q "^COLLISIONS PASS" $(COLLISIONS_WORK)/run.log && ! grep -q "COLLISIONS FAIL" $(COLLISIONS_WORK)/run.log

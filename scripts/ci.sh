@@ -30,6 +30,7 @@ step cases make cases-check
 step latency make latency
 step fourstate make fourstate
 step bench-random make bench-random
+step collisions make collisions
 step lane-flow make lane-ci
 step early make early-ci
 step top-floorplan make top-check-floorplan
