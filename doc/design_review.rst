@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the statement of work before design work started, by readers who had no part in writing it. Each
 finding below came with a failing case, and the plan and the specification were corrected for it. A second reading of the plan
-found the cases R-1 to R-5, and R-6 came from the first sign-off run of the routed top. The last column names the test or run that covers each row, and the outcome column is kept true as
+found the cases R-1 to R-5, and R-6 came from the first sign-off run of the routed top. The top's clock tree laid out for the
+floorplan (the specification, section Top clock tree) changed the clocking plan and was reviewed in the same way before its
+first trial, which gave CT-1 to CT-3. The last column names the test or run that covers each row, and the outcome column is kept true as
 tests land.
 
 .. list-table::
@@ -141,4 +143,28 @@ tests land.
        Gate-level simulation of the lane's sign-off run with three random starts and all ones.
      - fixed in 4b54c88: 200 of 200 random starts pass, and the lane's gate-level runs pass (lane-build-5); the top's
        gate-level runs wait for a top built from this RTL
-
+   * - CT-1
+     - The control modules put below the banks need about 240,000 um2 with their logic, 98% of the 244,000 um2 of rows there,
+       and their registers alone are 57% of it (138,521 um2).
+     - serious
+     - The control region takes in the columns beside the lowest pair as well (about 410,000 um2 in all).
+     - ``make top-place``: placement of the top with the regions (run top-build-3)
+     - fixed in the flow
+   * - CT-2
+     - The window port's 157 registers behind ``u_access_gate`` and the reference select's 33 behind ``u_select_gate`` have no
+       region. In the last placement the window port spread over pair 1's strip, two banks and both columns on one
+       single-strength gate output. The select cannot sit at the spine's centre, which lies inside a bank.
+     - moderate
+     - The window port and its gate go to the lowest pair's strip, nearest the register port, and the select to the strip at
+       the spine's centre.
+     - ``make top-place`` (run top-build-3) and the clock report at global route
+     - fixed in the flow
+   * - CT-3
+     - The lanes' branches leave the port, so no clock path is shared with the top's registers, and the 0 ns minimum delays of
+       the lane's port budgets leave no room for it. At the fast corner, with the top's registers 0.13 ns late, an update bus
+       bit from a lane misses hold at the top's register by about 0.14 ns.
+     - moderate
+     - The top's hold repair sees each lane through its fast view, with the lane's clock-tree-path delay, and repairs the top's
+       side of every lane port. Flat timing with both levels' extracted parasitics at the fast corner is the check.
+     - ``make flat-timing`` on the routed top (run top-build-3)
+     - open until that run

@@ -311,6 +311,36 @@ under the sustained workload. Clock gates therefore sit near the root:
 - Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, and open while ``scan_en`` is high.
 - SRAMs are disabled (no memory enable) when idle.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The banks block every vertical layer below TopMetal1, so a clock net whose pins stand on both sides of a bank is routed round
+it, while the tree builder's estimate draws it straight across. In the first full pass such nets, driven by single-strength
+gate outputs, clocked the top's registers up to 3.6 ns later than estimated. The top's tree is therefore laid out for the
+floorplan:
+
+- Registers stay in the region their pins face. A pair's request, read and sum registers and its bank gates are placed in the
+  strip between its banks, a lane's crossbar and reference registers in the column beside that lane's spine pins, and the
+  sequencer, result unit, core control and register port below the banks. Each clock gate stands at the centroid of its
+  registers, inside their region, as the root of its subtree.
+- ``clk`` enters under the spine. A root buffer above the port drives a tap for the control area and a trunk buffer at the foot
+  of each column. Each column trunk drives one tap for each of its column's four segments (one a pair) and one tap at the end
+  of each strip's half on its side. Every trunk net lies inside one column or the control area, so its route is the straight
+  line that it is timed on.
+- The tree builder builds each tap's subtree inside its region, and its latency balancer levels the taps and the gated
+  subtrees with delay buffers inside the regions.
+- The four lane clock pins are fed from the port by one ``sg13g2_buf_16`` a side, placed between each side's two pins.
+- The lanes' registers are clocked their view's clock-tree-path delay (about 2.4 ns at the slow corner) after their pins, more
+  than the top's tree takes. A chain of buffers between the port and the trunk's root, behind the lanes' branches, brings the
+  mean of the top's ``clk`` registers level with the mean of the lanes' registers. ``axi_clk``'s tree gets delay cells at its
+  root until its registers' mean is level with ``clk``'s.
+- Each bank's clock pin joins the nearest leaf net of its own gated subtree, which lies in the same strip.
+
+The insertion-delay budget at the slow corner is then set by the lanes. The lane pin is reached about 0.8 ns after the port,
+and the lanes' registers 2.4 to 2.6 ns later, so the top's registers are aimed at about 3.3 ns. Their spread, over the top's
+``clk`` registers and the lanes' port registers, is held to 0.5 ns at global route, and the register clock-pin slew to the
+sign-off limit of 150 ps at the typical corner.
+
 Scan
 ----
 
@@ -373,6 +403,183 @@ banks (784.48 um wide) with 232 um columns on each side for the vertical update 
 of the spine (lane settings and updates, bank reads for the result unit, the reference broadcast) climb through the columns
 or over the banks on TopMetal1. With the plan's 1,000 um spine the columns were 108 um wide and global routing did not
 converge, so the spine is 1,248 um.
+
+Measured size
+^^^^^^^^^^^^^
+
+The statement of work estimates about 17,000 placed cells a lane and 16,000 in the top. The builds of the frozen RTL, with
+``ROT_ITERATIONS`` at 12, the lowest accepted count, come to about 29,000 placed cells a lane and 30,000 routed (run
+lane-build-8), and to about 28,000 placed cells in the top (run top-build-2, flow variant edge). Each level is about 1.75 times
+its estimate. The counts below are standard cells, macros aside, in the netlist named in each row. Fill and decap cells are
+never counted. The flow's routed Verilog leaves out antenna diodes, so they are given where a netlist carries them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - lane, run lane-build-8
+     - top, run top-build-2, variant edge
+   * - synthesized, ``1_2_yosys.v`` (synthesis buffers included)
+     - 35,439
+     - 25,523
+   * - placed, written from ``3_place.odb``
+     - 29,026
+     - 27,738
+   * - after the clock tree, written from ``4_cts.odb``
+     - 29,985
+     - 31,645
+   * - global route, written from ``5_1_grt.odb``
+     - 30,163, of which 156 antenna diodes
+     - 37,453, of which 1,704 antenna diodes
+   * - routed, ``6_final.v``
+     - 30,007, and 157 antenna diodes in the layout
+     - not routed yet
+
+The database netlists were written with OpenROAD's ``write_verilog``. Four routed lanes and the top at global route hold
+157,481 cells against the 84,000 of the statement of work, and most of the top's growth after placement is hold buffers.
+
+The tables give the cells by unit. The lane's logic is the same at placement and after routing, and the top's changes by a few
+cells in repair.
+
+.. list-table:: Lane, run lane-build-8
+   :header-rows: 1
+
+   * - unit or kind
+     - placed (``3_place.odb``)
+     - routed (``6_final.v``)
+   * - rotator
+     - 13,148
+     - 13,148
+   * - multipliers (six 16 x 16, ``u_products``)
+     - 11,356
+     - 11,356
+   * - period accumulator
+     - 585
+     - 585
+   * - record end
+     - 1,038
+     - 1,038
+   * - autospectrum
+     - 426
+     - 426
+   * - update slot
+     - 186
+     - 186
+   * - framing and control
+     - 433
+     - 433
+   * - clock tree
+     - --
+     - 577
+   * - clock gates
+     - 12
+     - 12
+   * - scan output buffers
+     - 4
+     - 4
+   * - hold buffers
+     - --
+     - 391
+   * - repair buffers
+     - 1,464
+     - 1,477
+   * - port buffers
+     - 275
+     - 275
+   * - ties
+     - 99
+     - 99
+   * - total
+     - 29,026
+     - 30,007
+
+.. list-table:: Top, run top-build-2, variant edge
+   :header-rows: 1
+
+   * - unit or kind
+     - placed (``3_place.odb``)
+     - global route (``5_1_grt.odb``)
+   * - crossbar
+     - 2,181
+     - 2,184
+   * - banks' logic
+     - 8,106
+     - 8,102
+   * - result unit
+     - 7,851
+     - 7,852
+   * - register port
+     - 3,731
+     - 3,735
+   * - sequencer and core control
+     - 1,117
+     - 1,113
+   * - reference broadcast
+     - 470
+     - 470
+   * - reset synchronizers
+     - 10
+     - 10
+   * - clock tree
+     - --
+     - 2,170
+   * - clock gates
+     - 70
+     - 70
+   * - hold buffers
+     - --
+     - 5,492
+   * - repair buffers
+     - 3,020
+     - 3,363
+   * - port buffers
+     - 280
+     - 286
+   * - ties
+     - 902
+     - 902
+   * - antenna diodes
+     - --
+     - 1,704
+   * - total
+     - 27,738
+     - 37,453
+
+What the tables show:
+
+- The rotator and the multipliers are 82% of the lane. The plan put them at 6,000 (16 iterations) and 5,500 logic cells, but
+  the kit has no full-adder cell. A Yosys synthesis of the frozen lane RTL outside the flow, with the hierarchy kept and the
+  kit's cells mapped for area, gives 7,098 cells for the rotator and 10,139 for the products. The flow's mapping for timing
+  therefore adds most to the rotator, whose stages each hold two dependent 22-bit additions.
+- Of the lane's 391 hold buffers, 235 drive the accumulator and the autospectrum, mostly at the SRAMs' data and address pins,
+  and most others sit on the lane's inputs (the stream, the settings and ``ref_in_data``).
+- In the top at global route, 2,586 of the 5,492 hold buffers drive the banks' logic, 1,338 of them reaching a bank's
+  ``A_DIN``. Another 1,683 drive the sequencer and core control, mostly the settings copy, which is loaded from ``axi_clk``
+  registers.
+- Of the register port's 3,735 cells, 2,161 form the read data path (a multiplexer over the sixteen 48-bit sums, the counts
+  and the settings) and 1,296 the settings registers and their write logic.
+- Of the top's 902 ties, 282 hold the banks' test and mask pins, and the others the reset pins of registers without a reset.
+
+``make size-breakdown`` runs ``scripts/size_breakdown.py`` on the netlists in ``SIZE_LANE_NETLIST`` and ``SIZE_TOP_NETLIST``
+(the routed ones by default) and fails when a netlist is missing or cannot be parsed. Synthesis flattens the design, but
+register and macro names keep the hierarchy (``u_bank_array.g_pair[0].u_pair...``), so every cell is classed by this rule:
+
+- A register or macro counts for the unit of its instance name. The lane's units are its submodules. At the top, the bank
+  pairs (``u_bank_array.g_pair``) are the banks' logic, and the rest of ``u_bank_array`` (lane input and delay registers,
+  access port and checks) is the crossbar.
+- A cell that the flow inserted is classed by its master or its name prefix: clock tree (``clkbuf``, ``clkload``,
+  ``delaybuf``, and the top's lane clock buffers and ``axi_clk`` delay cells), clock gates (``sg13g2_slgcp_1``), hold buffers
+  (``hold``), repair buffers (``place``, ``rebuffer``, ``wire``, ``fanout``, ``load_slew``, ``max_cap``, ``split``, and the
+  lane's ``root_enable_buffer``), port buffers (``input``, ``output``, ``port_buffer``), scan output buffers
+  (``scan_out_buffer``), ties (``sg13g2_tie*``), antenna diodes (``sg13g2_antennanp``), and tap and fill cells.
+- Any other cell is anonymous logic (``_12345_``). It counts wholly for the unit with the largest share of its fanout cone, in
+  which every load pin counts equally, a register or macro pin wholly for its own unit and a logic cell with its own shares.
+  A cell whose fanout reaches no unit, such as one that only drives a lane's input at the top, takes the shares of its
+  drivers.
+
+The same rule gives the unit that each hold, repair and port buffer drives. We checked it on that hierarchical synthesis of
+the lane (19,776 cells), flattened and with every logic cell renamed anonymously. The rule put 92 cells (0.5%) in another
+unit than their own, and each unit came within 4% of its true count except framing and control (533 against 590).
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

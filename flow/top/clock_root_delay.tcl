@@ -1,16 +1,14 @@
 # REGISTER TREE DELAY AT THE ROOT
-# Used when TOP_CLOCK_ROOT_DELAY is 1, with the tree built by -no_insertion_delay, so that the
-# tree builder inserts no delay buffers of its own. Its latency balancer otherwise puts chains of
-# delay buffers ahead of the shallower branches, and at the top those chains cross the bank rows,
-# where their routes detour round the banks: the first full pass clocked the top's registers 1.1
-# to 3.6 ns later once extracted than the placement estimate said. Here the delay that brings the
-# top's registers level with the lanes' registers sits in one chain of buffers beside the clk
-# port, between the port and the register tree's root, while the lanes' branches leave the port
-# net ahead of it. Its wires are short, so the estimate holds once routed. One buffer is added at
-# a time until the gap is under half the last buffer's delay.
+# The lanes' registers are clocked their view's clock-tree-path delay after their pins, about
+# 2.5 ns, while the top's tree is shallower. The delay that brings the top's registers level with
+# the lanes' registers sits in one chain of buffers beside the clk port, between the port and the
+# register tree's root, while the lanes' branches leave the port net ahead of it. Its wires are
+# short, so the estimate holds once routed. One buffer is added at a time until the gap is under
+# half the last buffer's delay.
 set block [ord::get_db_block]
 set port [$block findBTerm clk]
-set port_net [$port getNet]
+set port_net [$block findNet clk_port_out]
+if {$port_net eq "NULL"} { set port_net [$port getNet] }
 lassign [$port getFirstPinLocation] found port_x port_y
 set cell [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT_DELAY_CELL)]
 if {$cell eq "NULL"} {
@@ -66,7 +64,7 @@ if {$gap <= 0} {
 # The register tree's root: every load of the port net but the lanes' branch buffers.
 set tree_loads {}
 foreach pin [$port_net getITerms] {
-  if {[string match lane_clock_buffer_* [[$pin getInst] getName]]} continue
+  if {[$pin isOutputSignal] || [string match lane_clock_buffer_* [[$pin getInst] getName]]} continue
   lappend tree_loads $pin
 }
 if {![llength $tree_loads]} {

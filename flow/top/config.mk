@@ -60,6 +60,10 @@ export TOP_SPINE_WIDTH = 1248.00
 export TOP_CHANNEL_HEIGHT = 56.70
 export TOP_EDGE_X = 20.16
 export TOP_EDGE_Y = 22.68
+# Rows of the side strips open this far above and below each lane's stream pins, for the stream
+# inputs' buffers, hold delay cells and diodes. With 20 um the hold repair at global route could not
+# place 31 of its cells there.
+export TOP_STREAM_WINDOW = 120.0
 TOP_CORE_MARGIN_X = 1.92
 TOP_CORE_MARGIN_Y = 3.78
 LANE_OUTLINE := $(shell awk '/^ *SIZE /{print $$2, $$4; exit}' $(LANE_LEF) 2>/dev/null)
@@ -92,11 +96,18 @@ export MAX_ROUTING_LAYER = TopMetal1
 # 0.35 pF on the reset tree and failed recovery, so the top sizes across footprints.
 TOP_MATCH_CELL_FOOTPRINT ?= 0
 override export MATCH_CELL_FOOTPRINT = $(TOP_MATCH_CELL_FOOTPRINT)
+# Every repair keeps 40% of the slew limit and 20% of the capacitance limit in hand, as in the lane.
+# Without margins the top's broadcast and scan-enable trees were built of sg13g2_buf_1 at 1 ns of
+# slew, and the first full pass had 102 slew and 156 capacitance misses once extracted.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 
 # PLACEMENT
 # Wire parasitics fitted to the extraction rules, as in the lane
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 export PLACE_DENSITY = 0.60
+export TOP_REGION_BAND = 40.0
+export TOP_REGION_RELAX_PASSES ?= 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl
@@ -109,13 +120,21 @@ export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export TOP_LANE_CLOCK_BUFFER = sg13g2_buf_16
 export TOP_AXI_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
-# With TOP_CLOCK_ROOT_DELAY = 1 the tree builder inserts no delay buffers (-no_insertion_delay),
-# and one chain of buffers beside the clk port, ahead of the register tree's root and behind the
-# lanes' branches, brings the top's registers level with the lanes' (clock_root_delay.tcl).
-export TOP_CLOCK_ROOT_DELAY ?= 0
+# With TOP_CLOCK_TRUNK = 1 the clk port drives a trunk of our own up the columns beside the banks,
+# with one tap a column segment and strip half, and the tree builder builds the subtrees under
+# the taps (clock_trunk.tcl).
+export TOP_CLOCK_TRUNK ?= 1
+export TOP_CLOCK_TAP_CELL = sg13g2_buf_16
+export TOP_CLOCK_TRUNK_PITCH = 150.0
+# With TOP_CLOCK_ROOT_DELAY = 1 one chain of buffers beside the clk port, ahead of the register
+# tree's root and behind the lanes' branches, brings the top's registers level with the lanes'
+# (clock_root_delay.tcl). TOP_CLOCK_NO_INSERTION_DELAY = 1 turns off the tree builder's latency
+# balancer.
+export TOP_CLOCK_ROOT_DELAY ?= 1
 export TOP_CLOCK_ROOT_DELAY_CELL = sg13g2_buf_2
 export TOP_CLOCK_ROOT_DELAY_MAX = 40
-ifeq ($(TOP_CLOCK_ROOT_DELAY),1)
+TOP_CLOCK_NO_INSERTION_DELAY ?= 0
+ifeq ($(TOP_CLOCK_NO_INSERTION_DELAY),1)
   export CTS_ARGS += -no_insertion_delay
 endif
 

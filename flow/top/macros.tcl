@@ -47,7 +47,7 @@ foreach {low high} [list $core_bottom $lower [expr {$lower + $lane_height}] $upp
   create_blockage -region [list $core_left $low $spine_left $high]
   create_blockage -region [list $right $low $core_right $high]
 }
-set window_margin 20.0
+set window_margin $::env(TOP_STREAM_WINDOW)
 foreach {name place} $lane_places {
   set inst [$block findInst $name]
   set lane_box [$inst getBBox]
@@ -116,6 +116,12 @@ foreach pair {3 2 1 0} {
   set pairs_bottom [expr {$strip_bottom - $bank_height}]
   set strip_top [expr {$pairs_bottom - $pair_gap - $bank_height}]
   set strip_top [expr {$core_bottom + $row_height * floor(($strip_top - $core_bottom) / $row_height)}]
+
+  # The rows between two pairs are reached only from the columns, so they stay empty. The tree's
+  # legalizer otherwise moved a buffer from over a bank into them.
+  if {$pair > 0} {
+    create_blockage -region [list $bank_left [expr {$strip_top + $bank_height}] $bank_right $pairs_bottom]
+  }
 }
 puts [format "spine %.2f um, banks from x %.2f, %.2f um of spine below the pairs" \
   $spine_width $bank_left [expr {$pairs_bottom - $core_bottom}]]

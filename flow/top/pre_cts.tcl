@@ -20,3 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 961 "[expr {[llength $::top_bank_clocks] / 2}] bank and\
   [expr {[llength $::top_lane_clocks] / 2}] lane clock pins taken off their nets"
+if {$::env(TOP_CLOCK_TRUNK)} {
+  source $::env(TOP_DIR)/clock_trunk.tcl
+}
