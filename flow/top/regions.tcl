@@ -4,8 +4,8 @@
 # each unit's registers are moved into the region that its pins face: a pair's registers into the
 # strip between its banks, a lane's crossbar and reference registers into the column beside that
 # lane's spine pins, the reference select into the strip at the spine's centre, the window port
-# into the lowest strip, the result unit below the banks, and the core control, sequencer and
-# register port up the columns beside the lowest pair. Each clock gate then stands at the centroid of
+# into the lowest strip, the result unit and register port below the banks, and the core control
+# and sequencer up the left column beside the lowest pair. Each clock gate then stands at the centroid of
 # its registers. The global placer cannot hold thousands of small cells in place (it diverged with
 # the registers fixed, both in a full and in an incremental run), so the logic is left where the
 # placer put it and the detailed placer legalizes the moved cells.
@@ -67,20 +67,19 @@ foreach lane {0 1 2 3} {
   lappend regions "u_ref_broadcast.g_distribution\\\[$lane\\\].*" $box
 }
 # The control modules need about 240,000 um2 with their logic, as much as the rows below the banks
-# hold, so the core control and sequencer go up the column beside the lowest pair on the left and
-# the register port up the one on the right. Each group keeps to one rectangle, so that no tree
-# built on its registers' centroid lands on a bank.
+# hold, so the core control and sequencer go up the column beside the lowest pair on the left. The
+# register port stays below the banks, since some 350 settings bits pass between it and the core
+# control: placed up the right-hand column it filled the lowest strip with them. Each group keeps
+# to one rectangle, so that no tree built on its registers' centroid lands on a bank.
 set lowest_top [lindex [dict get $pairs 0 1] 3]
 set control_bottom [list [list $spine_left $core_bottom $spine_right [expr {$banks_bottom - $row_height}]]]
 set control_left [list [list $spine_left $banks_bottom $bank_left $lowest_top]]
-set control_right [list [list $bank_right $banks_bottom $spine_right $lowest_top]]
-foreach unit {u_result_unit u_axi_reset u_core_reset u_core_ready u_register_ready} {
+foreach unit {u_result_unit u_axi_regs u_axi_reset u_core_reset u_core_ready u_register_ready} {
   lappend regions "$unit.*" $control_bottom
 }
 foreach unit {u_core_ctrl u_sequencer} {
   lappend regions "$unit.*" $control_left
 }
-lappend regions "u_axi_regs.*" $control_right
 set middle [expr {[dict size $pairs] / 2}]
 lappend regions "u_ref_broadcast.*" [list [dict get $strips [expr {$middle - 1}]]]
 lappend regions "u_bank_array.acc*" [list [dict get $strips 0]]

@@ -71,6 +71,13 @@ Weaknesses:
   `u_period_acc.u_sum_high` at a ratio of 242.8 on Metal3 (limit 200), while the lane's own GDS (lane-build-8) had none
   over 200. The sign-off command's antenna check, which runs the kit's deck, is the rule, so that copy is no longer run
   and the net was not traced.
+  Every lane input but `clk` and `test_mode` ends on a buffer at the lane's edge, and those two on a clock buffer and a
+  mux select with an antenna diode, so no lane input reaches an SRAM pin without a cell.
+- The register port answers a request that the core takes in the two `clk` cycles before it sees the core reset: a START
+  there is answered OKAY and never arms (`make collisions`, the interface's reset cases).
+- A read waits behind a write whose address has arrived without its data, so a master that holds the write data until
+  the read answers hangs the port. The interface states this as a rule for masters.
+- ABORT does not stop a result pass; only the core reset ends one early.
 - The IR figures are static, with the supplies taken as ideal over every TopMetal2 pin shape of the top; no bump or pad
   plan exists yet.
 - The top's spine was widened from 1,000 um to 1,248 um (die 4,968.96 x 1,666.98 um) because global routing of the 108 um
@@ -80,7 +87,7 @@ Weaknesses:
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, lane pin order, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model, its self-test and the vector generator |
 | `tb/`, `tests/cases/` | testbench and the model's vectors |
@@ -100,7 +107,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`$P
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools. It runs the model's self-test, regenerates the
 vectors and compares them, counts both latencies, runs the four-state reset simulation and every bench run from 20 random
-register starts (`make bench-random`), runs the bench with coverage and
+register starts (`make bench-random`), runs the directed cases where requests meet (`make collisions`), runs the bench
+with coverage and
 mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`), takes the lane through placement with its
 constraint, macro, supply and floorplan checks, places the top, runs `signoff run --early` on both placed levels and checks
 the top's floorplan.
@@ -108,7 +116,8 @@ the top's floorplan.
 Other targets: each stage of each level (`make lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
 lane-views lane-signoff`, `make top-synth top-floorplan top-place top-cts top-route top-final top-signoff`), `make bench`,
 `make coverage`, `make latency`, the own checks (`make fourstate fourstate-netlist latency-netlist idle-ratio flat-timing
-scan-shift clock-tree tm2-spacing ir-total bench-random prove-last-bin`), `make top-tree-variant` (the
+scan-shift clock-tree tm2-spacing ir-total bench-random prove-last-bin collisions`), the integration figures (`make
+lane-clock-insertion lane-pin-order size-breakdown`), `make top-tree-variant` (the
 tree and global route again from a placed top, in a flow variant of its own, with the clock report after each), `make top-eco` (one scripted repair round on the routed top, in
 a flow variant of its own) and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and every own
 check. `signoff/pending` lists every sign-off item that fails today and the own checks that fail, with their figures.
