@@ -472,4 +472,45 @@ pending list. In short:
 Views
 -----
 
-The hand-off views and the target that builds them will be described here.
+``make handoff`` writes the views of both levels into ``build/handoff/mda_lane`` and ``build/handoff/mda_top`` from the
+routed databases of a run (``HANDOFF_LANE_RESULTS`` and ``HANDOFF_TOP_RESULTS``, stage ``6_final``), and ``make signoff``
+builds them last. A view that cannot be written fails the target. None is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - built from
+     - leaves out
+   * - GDS
+     - the flow's ``6_final.gds``; the top's holds the lanes' and the SRAMs' layouts
+     - nothing
+   * - LEF
+     - ``write_abstract_lef -bloat_occupied_layers``: the pins, every routing layer blocked over the outline, and the
+       supply pins (the lane's on its TopMetal1 straps, the top's on TopMetal2)
+     - antenna areas of the pins
+   * - Verilog and power-pin netlists
+     - the routed database, as sign-off exports it
+     - fill cells (antenna diodes are kept)
+   * - SPEF, one a corner
+     - the kit's extraction rules and cut resistances, with the capacitance scaled 1.12 (slow), 1.0 (typical) and 0.88
+       (fast)
+     - at the top, the lanes' wiring, so coupling between top wires and the lanes' own wiring is not in it
+   * - Liberty, one a corner
+     - a session of its own for each corner, with that corner's SPEF and the functional constraints without
+       ``set_driving_cell``; ``scan_en`` is left free and ``test_mode`` held at 0
+     - any timing inside the block (the models give pin-to-register setup and hold, register-to-pin delays and the clock
+       pin's clock-tree path), the shift mode's reset bypass, and the 5% OCV derate, which ``write_timing_model`` ignores
+   * - SDC, one a mode
+     - the project's constraints read on the layout at the slow corner and written by ``write_sdc``
+     - the written reasons of the exceptions, which stay in the project's constraints
+
+The port budgets in the written SDC refer to the register nearest the mean clock arrival at the slow corner. Sign-off
+chooses that register again at each corner, so at the fast corner it can differ by a few picoseconds. The fast corner
+pairs the standard cells at 1.32 V and -40 C with the SRAMs' views at -55 C, the kit's only fast SRAM corner. Every SRAM
+has all three corners, so no figure rests on a typical-only model.
+
+The lane's views were built and checked from lane-build-8: the GDS, the LEF and the netlists equal the flow's and
+sign-off's, the Liberty has the LEF's 287 pins and every fast clock-to-output arc is shorter than its slow one, and every
+connected net has parasitics in each SPEF. The top's views have been built only from a global-route database with
+estimated parasitics, since no top from the frozen RTL has been routed to GDS.

@@ -172,3 +172,69 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - 499,648 at placement
      - top_second_pass.rst
+   * - top-build-2, variant edge
+     - mda_top
+     - 829ffec, tree of top-build-2
+     - global route, then detailed route
+     - -0.32 (estimate)
+     - --
+     - +0.03 (estimate)
+     - 0
+     - --
+     - --
+     - top_second_pass.rst, top_third_pass.rst
+   * - top-build-3, variant region
+     - mda_top
+     - 6eed32a (first form), regions and trunk
+     - global route (stopped, DPL-0036)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_third_pass.rst
+   * - top-build-3, variant region3
+     - mda_top
+     - 6eed32a (second form)
+     - global route (stopped)
+     - -0.61 (estimate)
+     - --
+     - --
+     - congested
+     - --
+     - 498,759 at placement
+     - top_third_pass.rst
+   * - top-build-3, variant region4
+     - mda_top
+     - 6eed32a
+     - global route (stopped in congestion iterations)
+     - -1.66 (estimate)
+     - --
+     - --
+     - congested
+     - --
+     - --
+     - top_third_pass.rst
+   * - top-build-3, variant region6
+     - mda_top
+     - d03e527, TOP_REGION_RELAX_PASSES=3
+     - global route
+     - -1.94 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 498,833 at placement
+     - top_third_pass.rst
+   * - top-build-3, variant region7
+     - mda_top
+     - tree of region6 again, lane branch repeaters
+     - tree, and a global route trial
+     - -5.61 (first route, no repair)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_third_pass.rst

@@ -61,10 +61,10 @@ if {$gap <= 0} {
   return
 }
 
-# The register tree's root: every load of the port net but the lanes' branch buffers.
+# The register tree's root: every load of the port net but the lanes' branches.
 set tree_loads {}
 foreach pin [$port_net getITerms] {
-  if {[$pin isOutputSignal] || [string match lane_clock_buffer_* [[$pin getInst] getName]]} continue
+  if {[$pin isOutputSignal] || [string match lane_clock_* [[$pin getInst] getName]]} continue
   lappend tree_loads $pin
 }
 if {![llength $tree_loads]} {

@@ -119,6 +119,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export TOP_LANE_CLOCK_BUFFER = sg13g2_buf_16
+export TOP_LANE_CLOCK_PITCH = 300.0
 export TOP_AXI_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 # With TOP_CLOCK_TRUNK = 1 the clk port drives a trunk of our own up the columns beside the banks,
 # with one tap a column segment and strip half, and the tree builder builds the subtrees under
@@ -152,6 +153,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export EDGE_DIODE_CELL = sg13g2_antennanp
 export EDGE_DIODE_BLOCKS = mda_lane
 export TOP_PORT_BUFFER = sg13g2_buf_4
+# Detailed routing stops after 40 iterations. The routed top of top-build-2 (variant edge) had 4
+# Metal2 shorts left from the 35th iteration on, and its 43rd iteration, on stubborn tiles, had run
+# 20 minutes at 60% when the run was stopped. The route stops at the 40th, and the shorts left are
+# for the ECO stage, whose detailed route runs again on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 # GDS
 # The lane's own GDS already holds its SRAMs.

@@ -38,14 +38,46 @@ dict for {side pins} $sides {
     incr sum_x $x
     incr sum_y $y
   }
+  set buffer_x [expr {$sum_x / [llength $pins]}]
+  set buffer_y [expr {$sum_y / [llength $pins]}]
+
+  # Repeaters along the branch, out along the bottom and up the column, keep each net short, so
+  # that the estimate that the root delay is sized on holds once routed. As one net from the port
+  # buffer, the branch reached the lanes' buffers 0.7 to 0.85 ns later at global route than
+  # estimated (trial region6).
+  set column_x [expr {$buffer_x + ($side eq "left" ? 1 : -1) * [ord::microns_to_dbu 30.0]}]
+  set start_y [expr {$port_y + [ord::microns_to_dbu 30.0]}]
+  set across [expr {abs($column_x - $port_x)}]
+  set length [expr {$across + abs($buffer_y - $start_y)}]
+  set pitch [ord::microns_to_dbu $::env(TOP_LANE_CLOCK_PITCH)]
+  set input $root
+  for {set step 1} {$step * $pitch < $length} {incr step} {
+    set reach [expr {$step * $pitch}]
+    if {$reach <= $across} {
+      set x [expr {$port_x + ($column_x > $port_x ? $reach : -$reach)}]
+      set y $start_y
+    } else {
+      set x $column_x
+      set y [expr {$start_y + ($reach - $across)}]
+    }
+    set repeater [odb::dbInst_create $block $buffer_master "lane_clock_repeater_${side}_$step"]
+    set net [odb::dbNet_create $block "lane_clock_${side}_$step"]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm X] connect $net
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set input $net
+  }
+
   set buffer [odb::dbInst_create $block $buffer_master "lane_clock_buffer_$side"]
   set branch [odb::dbNet_create $block "lane_clock_$side"]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $root
+  [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $branch
   foreach entry $pins {
     [lindex $entry 0] connect $branch
   }
-  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
 }

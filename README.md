@@ -117,7 +117,7 @@ Other targets: each stage of each level (`make lane-synth lane-floorplan lane-pl
 lane-views lane-signoff`, `make top-synth top-floorplan top-place top-cts top-route top-final top-signoff`), `make bench`,
 `make coverage`, `make latency`, the own checks (`make fourstate fourstate-netlist latency-netlist idle-ratio flat-timing
 scan-shift clock-tree tm2-spacing ir-total bench-random prove-last-bin collisions`), the integration figures (`make
-lane-clock-insertion lane-pin-order size-breakdown`), `make top-tree-variant` (the
+lane-clock-insertion lane-pin-order size-breakdown`), the hand-off views (`make handoff`), `make top-tree-variant` (the
 tree and global route again from a placed top, in a flow variant of its own, with the clock report after each), `make top-eco` (one scripted repair round on the routed top, in
 a flow variant of its own) and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and every own
 check. `signoff/pending` lists every sign-off item that fails today and the own checks that fail, with their figures.
