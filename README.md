@@ -9,9 +9,11 @@ and sums the in-band EVM and notch NPR totals, with a record sequencer and an AX
 
 The design is **not signed off**. The lane partition `mda_lane` passes the full sign-off on the frozen RTL (SIGNOFF PASS,
 both modes, DRC and LVS included, run lane-build-8). The top `mda_top` was routed to GDS and run through the full sign-off
-once, on the RTL before the last three changes (SIGNOFF FAIL, run top-build-1). Its build from the frozen RTL stopped at
-global route (run top-build-2). The top's failing items are listed in `signoff/pending` and explained in
-`runs/top_first_pass.rst` and `runs/top_second_pass.rst`, so the subsystem as a whole is not signed off.
+once, on the RTL before the last three changes (SIGNOFF FAIL, run top-build-1). No top from the frozen RTL has been routed
+to GDS: top-build-2 stopped at global route, its detailed route stalled at four shorts, and the top's clock tree laid out
+for the spine (top-build-3) has been judged at global route only. The top's failing items are listed in `signoff/pending`
+and explained in `runs/top_first_pass.rst`, `runs/top_second_pass.rst` and `runs/top_third_pass.rst`, so the subsystem as a
+whole is not signed off.
 
 ## Targets and measured results
 
@@ -24,6 +26,8 @@ global route (run top-build-2). The top's failing items are listed in `signoff/p
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
 | lane utilization at RTL freeze | 52% | 51.86% on the fixed outline (1,840.32 x 782.46 um) at the frozen netlist | runs: lane-build-8 |
 | plain channel between lanes | at most 60 um | 56.70 um | `make top-check-floorplan` |
+| top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.71 ns at global route with the clk trunk (3.05 ns with the stock tree) | runs: top-build-3 region7, top-build-2 edge |
+| die area | lane at most 1,440,000 um2, top at most 8,283,200 um2 | lane 1,439,977 um2, top 8,283,157 um2 | outlines of lane-build-8 and top-build-3 |
 | lane size | planned 34,000 cells | 27,184 logic cells synthesized (35,439 with buffers and ties) | runs: lane-build-8 |
 | idle standard-cell power | at most 15% of the workload's | 8.41% after DONE, 8.41% armed, 9.22% in a pause (routed netlists of top-build-1 and lane-build-3, 99.4% of pins annotated) | `make idle-ratio`, top-build-1 |
 | static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.188% (VDD), 0.856% (VSS); added with the lane of lane-build-3, 0.274% and 0.931% | runs: lane-build-8, top-build-1; `make ir-total` |
@@ -39,21 +43,28 @@ then changed three times for the reasons that the specification lists under RTL 
 Closed: specification and interface, reference model, full RTL of both levels (frozen), a self-checking testbench whose ten
 runs pass on the RTL, a lane-level bench, mutants and coverage above their bars, both latencies on the RTL and on the routed
 netlists, every bench run from 20 random register starts, `ROT_ITERATIONS` set to 12 from measured counts, the lane signed
-off on the frozen RTL, the top routed to GDS and run through the full sign-off once, and the review table's tests for DR-1 to
-DR-8 and R-1 to R-6.
+off on the frozen RTL, the top routed to GDS and run through the full sign-off once, the review table's tests for DR-1 to
+DR-8 and R-1 to R-6, the review of the top's clock tree (CT-1 to CT-3), the integration notes with the lane's measured clock
+insertion and pin order, the interface's outcomes where requests meet (`make collisions`), the measured size by unit, and
+the hand-off views of the lane (`make handoff`).
 
 Open on the top (each sign-off item is a row of `signoff/pending`):
 
-- Clock tree. The tree builder balances on placement estimates that draw a clock net straight across a bank, while every
-  vertical layer below TopMetal1 is blocked there, so the routed nets between strips of the spine run round the banks on
-  weak gate outputs. At global route the top's `clk` registers spread over 3.4 ns (trial, `runs/top_second_pass.rst`), and
-  extracted in top-build-1 over 2.9 ns. Setup (-3.84 ns), hold (-0.38 ns), register clock slew (561 ps against 150 ps)
-  and port skew (0.78 ns against 0.5 ns) of top-build-1 follow from it. Holding clock nets to Metal5 and TopMetal1
-  overflowed global routing.
-- Global routing of the build from the frozen RTL (top-build-2) overflowed by 173 gcells, most in the 20.16 um strips
-  between the die's side edges and the lanes, where each bin stream input carried an input buffer, a hold delay cell, a
-  port buffer and two antenna diodes. With a hold delay cell counted as the port's buffer the same tree routed globally
-  with no overflow (setup -0.32 ns, hold +0.03 ns); it was not routed further because of the clock tree.
+- Clock tree. The stock tree builder balances on placement estimates that draw a clock net straight across a bank, while
+  every vertical layer below TopMetal1 is blocked there, so its `clk` registers spread over 3.05 ns at global route
+  (top-build-2). Setup (-3.84 ns), hold (-0.38 ns), register clock slew (561 ps against 150 ps) and port skew (0.78 ns
+  against 0.5 ns) of top-build-1 follow from it. The top now holds each unit's registers to the region that its pins face
+  and drives `clk` through a trunk of buffer chains up the columns beside the banks (the specification, section Top clock
+  tree). At a global route of that tree the top's `clk` registers and the lanes' registers spread 0.71 ns (3.38 to 4.09 ns,
+  slow, trial region7), against the aim of 0.5 ns.
+- Data paths between moved registers. The logic stays where global placement put it for the registers' first places, so
+  the first global route with the regions read -6.24 ns of setup and the stage's repair -1.94 ns (trial region6). The next
+  try is an exclusive fence for each region with its registers and their input logic (`runs/top_third_pass.rst`).
+- Detailed routing. The route of top-build-2's old tree fell to 4 Metal2 shorts by its 35th iteration and kept them; it was
+  stopped after 3 h 44 min with no database. The top's detailed route now ends after 40 iterations and leaves the rest to
+  the ECO stage.
+- The stream ports' hold cells count as their port buffers (829ffec), which cleared the side edges' global-route overflow
+  of top-build-2; the sign-off's port check has not yet judged it on a routed top.
 - DRC and LVS of top-build-1 (rows touching the banks' pin edges). The rows now stop 0.5 um short of the banks; no routed
   top has confirmed it yet.
 - Gate-level simulation with random register starts and the crossings check on the top: fixed in the RTL (commit
