@@ -320,26 +320,28 @@ gate outputs, clocked the top's registers up to 3.6 ns later than estimated. The
 floorplan:
 
 - Registers stay in the region their pins face. A pair's request, read and sum registers and its bank gates are placed in the
-  strip between its banks, a lane's crossbar and reference registers in the column beside that lane's spine pins, and the
-  sequencer, result unit, core control and register port below the banks. Each clock gate stands at the centroid of its
-  registers, inside their region, as the root of its subtree.
-- ``clk`` enters under the spine. A root buffer above the port drives a tap for the control area and a trunk buffer at the foot
-  of each column. Each column trunk drives one tap for each of its column's four segments (one a pair) and one tap at the end
-  of each strip's half on its side. Every trunk net lies inside one column or the control area, so its route is the straight
-  line that it is timed on.
+  strip between its banks, a lane's crossbar and reference registers in the column beside that lane's spine pins, the window
+  port in the lowest strip and the reference select in the strip at the spine's centre. The result unit and register port sit
+  below the banks, and the core control and sequencer up the left column beside the lowest pair. Each clock gate stands at
+  the centroid of its registers, inside their region, as the root of its subtree.
+- ``clk`` enters under the spine and goes through one ``sg13g2_buf_16`` beside the port. A root buffer above it drives a tap
+  for the control area and a chain of buffers, 150 um apart, up each column. Each tap of a column segment (one a pair) or of
+  a strip's half hangs on the chain buffer nearest to it, so every trunk net is short and lies inside one column or the
+  control area, and its route is the line that it is timed on.
 - The tree builder builds each tap's subtree inside its region, and its latency balancer levels the taps and the gated
   subtrees with delay buffers inside the regions.
-- The four lane clock pins are fed from the port by one ``sg13g2_buf_16`` a side, placed between each side's two pins.
-- The lanes' registers are clocked their view's clock-tree-path delay (about 2.4 ns at the slow corner) after their pins, more
-  than the top's tree takes. A chain of buffers between the port and the trunk's root, behind the lanes' branches, brings the
-  mean of the top's ``clk`` registers level with the mean of the lanes' registers. ``axi_clk``'s tree gets delay cells at its
-  root until its registers' mean is level with ``clk``'s.
+- The four lane clock pins are fed from the port buffer through a chain of repeaters every 300 um, out along the bottom and
+  up the column, to one ``sg13g2_buf_16`` a side between its two lanes' pins.
+- The lanes' registers are clocked their view's clock-tree-path delay (2.4 to 2.6 ns at the slow corner) after their pins,
+  more than the top's tree takes. A chain of buffers between the port buffer and the trunk's root, behind the lanes'
+  branches, brings the mean of the top's ``clk`` registers level with the mean of the lanes' registers. ``axi_clk``'s tree
+  gets delay cells at its root until its registers' mean is level with ``clk``'s.
 - Each bank's clock pin joins the nearest leaf net of its own gated subtree, which lies in the same strip.
 
-The insertion-delay budget at the slow corner is then set by the lanes. The lane pin is reached about 0.8 ns after the port,
-and the lanes' registers 2.4 to 2.6 ns later, so the top's registers are aimed at about 3.3 ns. Their spread, over the top's
-``clk`` registers and the lanes' port registers, is held to 0.5 ns at global route, and the register clock-pin slew to the
-sign-off limit of 150 ps at the typical corner.
+The insertion-delay budget at the slow corner is then set by the lanes. The lane pin is reached about 0.9 ns after the port
+through the repeaters, and the lanes' registers 2.4 to 2.6 ns later, so the top's registers are aimed at about 3.4 ns. Their
+spread, over the top's ``clk`` registers and the lanes' port registers, is held to 0.5 ns at global route, and the register
+clock-pin slew to the sign-off limit of 150 ps at the typical corner.
 
 Scan
 ----
@@ -371,7 +373,8 @@ Top:
 - Lane 0 upper left (R0), lane 1 lower left (MX), lane 2 upper right (MY), lane 3 lower right (R180). The channel between upper
   and lower lanes is at most 60 um.
 - The spine holds the banks as four face-to-face pairs (R0 over MX) with each pair's logic strip between them. The reference
-  select sits at the centre. The result unit, sequencer and register file sit at the bottom by the register port pins.
+  select sits in the strip nearest the centre. The result unit and register file sit at the bottom by the register port
+  pins, and the core control and sequencer in the left column beside the lowest pair (section Top clock tree).
 - Signals up to TopMetal1, power on TopMetal1 (vertical) and TopMetal2 (horizontal). TopMetal2 joins the lanes' TopMetal1 pins.
 
 The static IR-drop limit of 3% a rail is shared as 1.5% in the lane and 1.5% in the top.
