@@ -143,8 +143,16 @@ Results
      - not run
 
 The trunk and the regions take the top's clock spread at global route from 3.05 ns to 0.71 ns, against the aim of 0.5 ns.
-The latest registers are pair 1's upper bank's read and row registers, 0.4 ns after the mean, which the next try should
-read from their clock paths. The regions cost data timing: the logic stays where global placement put it for the
+The latest registers are pair 1's upper bank's read and row registers, 0.4 ns after the mean. Their clock path at that
+route (early arrivals, slow) shows the time going into the upper nets of the bank gate's subtree, which run along the
+784 um strip::
+
+    clk_tap_strip_1_left/X                                     2.15 ns
+    ...g_bank[1].u_bank.u_gate.u_gate/GCLK  (sg13g2_slgcp_1)    2.42
+    clkbuf_1_1_0_...bank_clk/X              0.18 pF             2.73
+    clkbuf_1_1_1_...bank_clk/X              0.14 pF   +0.31     3.04
+    clkbuf_2_3_0_...bank_clk/X                        +0.24     3.28
+    ...read_data[41]/CLK                                        3.70 The regions cost data timing: the logic stays where global placement put it for the
 registers' first places, so paths between moved registers run long (-6.24 ns at the first route of ``region6``, -1.94 ns
 after the stage's repair), and three passes that move the logic after its registers did not help. Every cell of a region
 needs to be placed in it by the global placer. Since the placer diverged with small held cells, the next try gives each
