@@ -5,7 +5,9 @@ The plan was reviewed against the statement of work before design work started, 
 finding below came with a failing case, and the plan and the specification were corrected for it. A second reading of the plan
 found the cases R-1 to R-5, and R-6 came from the first sign-off run of the routed top. The top's clock tree laid out for the
 floorplan (the specification, section Top clock tree) changed the clocking plan and was reviewed in the same way before its
-first trial, which gave CT-1 to CT-3. The last column names the test or run that covers each row, and the outcome column is kept true as
+first trial, which gave CT-1 to CT-3. Its second form, in which registers stay where they are placed and each clock gate is
+copied into every group of the trunk that holds some of its registers, was reviewed after its trial at global route and
+before detailed routing, which gave CT-4 to CT-6. The last column names the test or run that covers each row, and the outcome column is kept true as
 tests land.
 
 .. list-table::
@@ -149,7 +151,8 @@ tests land.
      - serious
      - The control region takes in the columns beside the lowest pair as well (about 410,000 um2 in all).
      - ``make top-place``: placement of the top with the regions (run top-build-3)
-     - fixed in the flow
+     - superseded: the regions were dropped for the clock gate copies (run top-build-4), and the control modules are placed
+       by the global placer
    * - CT-2
      - The window port's 157 registers behind ``u_access_gate`` and the reference select's 33 behind ``u_select_gate`` have no
        region. In the last placement the window port spread over pair 1's strip, two banks and both columns on one
@@ -158,7 +161,8 @@ tests land.
      - The window port and its gate go to the lowest pair's strip, nearest the register port, and the select to the strip at
        the spine's centre.
      - ``make top-place`` (run top-build-3) and the clock report at global route
-     - fixed in the flow
+     - superseded: without regions the window port's registers stand in pair 1's strip (113), column 1 (44) and pair 2's
+       strip and column (3), clocked by its gate and six copies, each inside one group (run top-build-4)
    * - CT-3
      - The lanes' branches leave the port, so no clock path is shared with the top's registers, and the 0 ns minimum delays of
        the lane's port budgets leave no room for it. At the fast corner, with the top's registers 0.13 ns late, an update bus
@@ -168,3 +172,29 @@ tests land.
        side of every lane port. Flat timing with both levels' extracted parasitics at the fast corner is the check.
      - ``make flat-timing`` on the routed top (run top-build-3)
      - open until that run
+   * - CT-4
+     - The latency balancer hangs up to 18 sinks on one delay buffer (``delaybuf_18_clk``, 18 loads; ``delaybuf_145_clk`` and
+       ``delaybuf_162_clk``, 16; ``delaybuf_37_clk``, 9, with seven small gate copies of the result unit on it), and the
+       flow's repair leaves clock nets alone, while the library allows a fanout of 8.
+     - moderate
+     - ``flow/top/clock_fanout.tcl`` splits every clock net over 8 loads by position, with a copy of the driving buffer for
+       each further group, after the tree and again in the ECO stage. Gates are still copied for groups of one or two
+       registers (8 copies drive one load), which costs area but breaks no limit.
+     - the sign-off electrical check of the routed top; on the global route of top-build-4 the script added 5 buffers and
+       left no clock net over 8
+     - fixed in the flow
+   * - CT-5
+     - Gates that clock other gates are grouped by their children's places. If a parent comes first in the database, it is
+       copied for the children's places after global placement, the children then move to their own registers, and the
+       parent's gated net spans groups, possibly across a bank. Top-build-4 is correct only because every child came first.
+     - minor
+     - The copy script stops (FLW-0984) when any gated net ends in more than one group. With the gates taken in reverse order
+       it stops on ``u_access_gate``.
+     - ``make top-cts`` (run top-build-4)
+     - guarded
+   * - CT-6
+     - The run records, README and size tables still describe the regions, and quote region7's 0.71 ns spread.
+     - moderate
+     - Records and tables brought to the run with gate copies.
+     - ``runs/top_fourth_pass.rst``
+     - fixed

@@ -317,26 +317,29 @@ Top clock tree
 The banks block every vertical layer below TopMetal1, so a clock net whose pins stand on both sides of a bank is routed round
 it, while the tree builder's estimate draws it straight across. In the first full pass such nets, driven by single-strength
 gate outputs, clocked the top's registers up to 3.6 ns later than estimated. The top's tree is therefore laid out for the
-floorplan:
+floorplan, in groups that no bank divides: each half of a pair's strip, each column segment beside a pair, and the control
+area below the banks.
 
-- Registers stay in the region their pins face. A pair's request, read and sum registers and its bank gates are placed in the
-  strip between its banks, a lane's crossbar and reference registers in the column beside that lane's spine pins, the window
-  port in the lowest strip and the reference select in the strip at the spine's centre. The result unit and register port sit
-  below the banks, and the core control and sequencer up the left column beside the lowest pair. Each clock gate stands at
-  the centroid of its registers, inside their region, as the root of its subtree.
 - ``clk`` enters under the spine and goes through one ``sg13g2_buf_16`` beside the port. A root buffer above it drives a tap
   for the control area and a chain of buffers, 150 um apart, up each column. Each tap of a column segment (one a pair) or of
   a strip's half hangs on the chain buffer nearest to it, so every trunk net is short and lies inside one column or the
   control area, and its route is the line that it is timed on.
-- The tree builder builds each tap's subtree inside its region, and its latency balancer levels the taps and the gated
-  subtrees with delay buffers inside the regions.
+- Registers stay where the timing-driven global placement puts them. Each clock gate gets a copy in every group that holds
+  some of its registers, with the same enable and test inputs, and each copy clocks only its own group's registers from
+  their centroid. The gate itself keeps the largest group. No gated net therefore crosses a bank.
+- Each gate, copy and ungated register hangs on its own group's tap. The tree builder builds each tap's subtree inside its
+  group, and its latency balancer levels the taps and the gated subtrees with delay buffers inside the groups.
 - The four lane clock pins are fed from the port buffer through a chain of repeaters every 300 um, out along the bottom and
   up the column, to one ``sg13g2_buf_16`` a side between its two lanes' pins.
 - The lanes' registers are clocked their view's clock-tree-path delay (2.4 to 2.6 ns at the slow corner) after their pins,
   more than the top's tree takes. A chain of buffers between the port buffer and the trunk's root, behind the lanes'
   branches, brings the mean of the top's ``clk`` registers level with the mean of the lanes' registers. ``axi_clk``'s tree
   gets delay cells at its root until its registers' mean is level with ``clk``'s.
-- Each bank's clock pin joins the nearest leaf net of its own gated subtree, which lies in the same strip.
+- Each bank's clock pin joins the nearest leaf net of its own gate's subtree or of one of the gate's copies.
+
+An earlier form of this plan moved each unit's registers after global placement into the region that its pins face. It
+met the clock aims at global route, but the logic between the moved registers stayed where it had been placed, and setup
+after the global route's repair was -1.94 ns. Copying the gates keeps the placer's data paths.
 
 The insertion-delay budget at the slow corner is then set by the lanes. The lane pin is reached about 0.9 ns after the port
 through the repeaters, and the lanes' registers 2.4 to 2.6 ns later, so the top's registers are aimed at about 3.4 ns. Their
@@ -372,9 +375,9 @@ Top:
 
 - Lane 0 upper left (R0), lane 1 lower left (MX), lane 2 upper right (MY), lane 3 lower right (R180). The channel between upper
   and lower lanes is at most 60 um.
-- The spine holds the banks as four face-to-face pairs (R0 over MX) with each pair's logic strip between them. The reference
-  select sits in the strip nearest the centre. The result unit and register file sit at the bottom by the register port
-  pins, and the core control and sequencer in the left column beside the lowest pair (section Top clock tree).
+- The spine holds the banks as four face-to-face pairs (R0 over MX) with each pair's logic strip between them. The logic
+  (crossbar, reference select, result unit, register file, core control and sequencer) is placed by the timing-driven
+  global placer in the strips, the columns beside the banks and the rows below them, next to the register port pins.
 - Signals up to TopMetal1, power on TopMetal1 (vertical) and TopMetal2 (horizontal). TopMetal2 joins the lanes' TopMetal1 pins.
 
 The static IR-drop limit of 3% a rail is shared as 1.5% in the lane and 1.5% in the top.

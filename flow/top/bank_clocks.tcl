@@ -23,7 +23,13 @@ foreach {bank net_name} $::top_bank_clocks {
   set pin [[$block findInst $bank] findITerm A_CLK]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
-  foreach leaf [clock_leaves [$block findNet $net_name]] {
+  set leaves [clock_leaves [$block findNet $net_name]]
+  if {[info exists ::top_gate_copies] && [dict exists $::top_gate_copies $net_name]} {
+    foreach copy [dict get $::top_gate_copies $net_name] {
+      set leaves [concat $leaves [clock_leaves [$block findNet $copy]]]
+    }
+  }
+  foreach leaf $leaves {
     if {[llength [$leaf getITerms]] > 8} continue
     set distance ""
     foreach load [$leaf getITerms] {

@@ -5,7 +5,7 @@
 # the control area's tap and a chain of buffers up each column beside the banks. The chains drive
 # the taps of their column's segments, one a pair, and of their side's half of every strip, all
 # within the column or at the strip's end. The tree builder then builds each tap's subtree inside
-# its region, and its latency balancer levels the taps.
+# its group, and its latency balancer levels the taps.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
@@ -56,6 +56,10 @@ proc group_of {x y} {
 
 foreach name {bank_left bank_right bank_middle banks_bottom pairs segments} {
   set ::clock_trunk($name) [set $name]
+}
+
+if {$::env(TOP_CLOCK_GATE_COPIES)} {
+  source $::env(TOP_DIR)/clock_gate_copies.tcl
 }
 
 # SINKS BY GROUP

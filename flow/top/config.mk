@@ -106,8 +106,6 @@ export CAP_MARGIN = 20
 # Wire parasitics fitted to the extraction rules, as in the lane
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 export PLACE_DENSITY = 0.60
-export TOP_REGION_BAND = 40.0
-export TOP_REGION_RELAX_PASSES ?= 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl
@@ -127,6 +125,9 @@ export TOP_AXI_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export TOP_CLOCK_TRUNK ?= 1
 export TOP_CLOCK_TAP_CELL = sg13g2_buf_16
 export TOP_CLOCK_TRUNK_PITCH = 150.0
+# With TOP_CLOCK_GATE_COPIES = 1 each clock gate gets a copy in every trunk group that holds some of
+# its registers, so that no gated net crosses a bank (clock_gate_copies.tcl).
+export TOP_CLOCK_GATE_COPIES ?= 1
 # With TOP_CLOCK_ROOT_DELAY = 1 one chain of buffers beside the clk port, ahead of the register
 # tree's root and behind the lanes' branches, brings the top's registers level with the lanes'
 # (clock_root_delay.tcl). TOP_CLOCK_NO_INSERTION_DELAY = 1 turns off the tree builder's latency

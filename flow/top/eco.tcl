@@ -1,6 +1,6 @@
 # ECO ON THE ROUTED TOP
 # One round of repair on the routed database, timed with the sign-off run's extracted parasitics
-# of each corner: slew, capacitance and fanout first, then setup, then hold. Cells that the
+# of each corner: clock fanout, then slew, capacitance and fanout, then setup, then hold. Cells that the
 # repair leaves alone are locked while the new and resized ones are legalized, and only the nets
 # whose pins were added, removed or moved lose their wires and are routed again. Antennas are
 # repaired as in the flow's routing stage, and the fill is put back.
@@ -42,6 +42,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+source $::env(TOP_DIR)/clock_fanout.tcl
 log_cmd repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_CAP_MARGIN) -verbose
 repair_timing_helper -setup
 repair_timing_helper -hold

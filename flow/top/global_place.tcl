@@ -1,4 +1,3 @@
-source $::env(TOP_DIR)/regions.tcl
 source $::env(FLOW_COMMON)/share_ties.tcl
 source $::env(TOP_DIR)/scan_chains.tcl
 estimate_parasitics -placement
