@@ -47,7 +47,7 @@ include flow/handoff.mk
 
 early: lane-place top-place
 	signoff run signoff/mda_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/early_lane
-	signoff run signoff/mda_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/early_top
+	signoff run signoff/mda_top.toml -D variant=base --early $(TOP_RESULTS)/3_place.odb --out build/signoff/early_top
 
 floorplan-check: lane-check-floorplan top-check-floorplan
 
@@ -59,12 +59,17 @@ ci:
 latency-netlist:
 	$(PYTHON) scripts/check_latency.py --rtl $(RTL_FILES) --netlist $(CHECK_TOP_NETLIST) --work build/latency_netlist
 
-# Every level from a clean checkout to GDS, the sign-off command on each, then the own checks. Every
-# step runs, and the target fails if any of them failed.
+# Every level from a clean checkout to GDS, the sign-off command on each, then the own checks. The
+# lane's sign-off runs beside the top's build, which needs only the lane's views. Every step runs,
+# and the target fails if any of them failed.
 SIGNOFF_CHECKS = fourstate-netlist latency-netlist flat-timing scan-shift clock-tree tm2-spacing ir-total idle-ratio
-signoff: lane-final lane-views top-final
+signoff: lane-final lane-views
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/mda_lane.toml --out build/signoff/mda_lane_full || status=1; \
+	signoff run signoff/mda_lane.toml --out build/signoff/mda_lane_full > build/signoff/mda_lane_full.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory top-closed || status=1; \
+	wait $$lane || status=1; \
+	tail -45 build/signoff/mda_lane_full.log; \
 	signoff run signoff/mda_top.toml --out build/signoff/mda_top_full || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory handoff || status=1; \

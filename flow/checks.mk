@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # CHECK_STAGE selects the netlists: final (routed, with parasitics) or synth.
 CHECK_STAGE ?= final
-CHECK_TOP_RESULTS ?= $(CURDIR)/build/top/results/ihp-sg13g2/mda_top/base
+CHECK_TOP_RESULTS ?= $(CURDIR)/build/top/results/ihp-sg13g2/mda_top/eco
 CHECK_LANE_RESULTS ?= $(CURDIR)/build/lane/results/ihp-sg13g2/mda_lane/base
 
 ifeq ($(CHECK_STAGE),synth)

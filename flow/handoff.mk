@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # A level's folder is emptied first, so that a view that fails leaves no older copy behind.
 HANDOFF_LANE_RESULTS ?= $(CURDIR)/build/lane/results/ihp-sg13g2/mda_lane/base
-HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/top/results/ihp-sg13g2/mda_top/base
+HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/top/results/ihp-sg13g2/mda_top/eco
 HANDOFF_LANE_STAGE ?= 6_final
 HANDOFF_TOP_STAGE ?= 6_final
 HANDOFF_VIEWS ?= $(CURDIR)/build/handoff

@@ -125,13 +125,16 @@ top-tree-variant:
 	$(call TOP_CLOCK_REPORT,grt,5_1_grt,$(TOP_TREE_VARIANT))
 
 # ECO ON THE ROUTED TOP
-# One scripted round of repair on the routed database (flow/top/eco.tcl), timed with a sign-off
-# run's extracted parasitics, in a flow variant of its own that is then finished to GDS.
+# One scripted round of repair on the routed database (flow/top/eco.tcl), timed with sign-off's
+# extraction of that database, in a flow variant of its own that is then finished to GDS. The
+# flow's estimates at global route read about half the capacitance that the routed top has, so
+# this round is part of every build, and sign-off reads its result.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_SOURCE ?= base
-TOP_ECO_SPEF_DIR ?= $(TOP_ROOT)/build/signoff/mda_top_full/parasitics
+TOP_ECO_EXTRACTION = $(TOP_ROOT)/build/signoff/mda_top_$(TOP_ECO_SOURCE)_extraction
+TOP_ECO_SPEF_DIR ?= $(TOP_ECO_EXTRACTION)/parasitics
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)
-.PHONY: top-eco
+.PHONY: top-eco top-closed
 top-eco:
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)
@@ -140,6 +143,11 @@ top-eco:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(TOP_FLOW_DIR)/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) finish
+	$(call TOP_CLOCK_REPORT,final,6_final,$(TOP_ECO_VARIANT))
 
-top-signoff: top-final
+top-closed: top-final
+	signoff run $(TOP_ROOT)/signoff/mda_top.toml -D variant=$(TOP_ECO_SOURCE) --only parasitics --out $(TOP_ECO_EXTRACTION)
+	$(MAKE) --no-print-directory top-eco
+
+top-signoff: top-closed
 	signoff run signoff/mda_top.toml --out build/signoff/mda_top

@@ -4,10 +4,15 @@ related_clocks = [["clk", "axi_clk"]]
 # The die is 5.0 x 1.7 mm, and its DRC and extraction take several times the default time-outs.
 patience = 4
 
+# The routed top is signed off after the ECO stage, whose repair reads this configuration's
+# parasitics of the flow's own database (variant base).
+[vars]
+variant = "eco"
+
 [files]
-synth = "build/top/results/ihp-sg13g2/mda_top/base/1_2_yosys.v"
-odb = "build/top/results/ihp-sg13g2/mda_top/base/6_final.odb"
-gds = "build/top/results/ihp-sg13g2/mda_top/base/6_final.gds"
+synth = "build/top/results/ihp-sg13g2/mda_top/$variant/1_2_yosys.v"
+odb = "build/top/results/ihp-sg13g2/mda_top/$variant/6_final.odb"
+gds = "build/top/results/ihp-sg13g2/mda_top/$variant/6_final.gds"
 
 # The specification gives no budget for the test ports: the project's own is 30% of the period
 # outside the block, in both modes.

@@ -81,6 +81,7 @@ proc add_buffer {name x y input output} {
   return $buffer
 }
 
+# A net never takes its driver's name, which a SPEF reader takes for the instance's pin.
 proc add_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -116,7 +117,7 @@ dict for {group pins} $groups {
 # Each column's trunk is a chain of buffers TOP_CLOCK_TRUNK_PITCH apart, from the foot of the column
 # up to its highest tap, and each tap hangs on the chain buffer nearest to it. The nets stay short,
 # so their estimate holds once routed, and the latency balancer levels the taps along the chain.
-set root_net [add_net clk_trunk_root]
+set root_net [add_net clk_trunk_root_net]
 add_buffer clk_trunk_root [microns $port_x] [expr {[microns $port_y] + 12.0}] $port_net $root_net
 set pitch $::env(TOP_CLOCK_TRUNK_PITCH)
 set chains [dict create]
@@ -133,7 +134,7 @@ dict for {side x} $columns {
   set index 0
   set nodes {}
   while {1} {
-    set net [add_net clk_trunk_${side}_$index]
+    set net [add_net clk_trunk_${side}_${index}_net]
     add_buffer clk_trunk_${side}_$index $x $y $input $net
     lappend nodes [list $y $net]
     if {$y >= $highest} break
@@ -158,7 +159,7 @@ foreach tap $taps {
       }
     }
   }
-  set net [add_net $name]
+  set net [add_net ${name}_net]
   foreach pin $pins {
     $pin disconnect
     $pin connect $net

@@ -87,6 +87,8 @@ export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
 # the rows that abutted a bank carried their Metal1 rails onto the bank's pin-edge Metal1 (eight
 # LVS faults) and their wells and implants into its edge (4,618 DRC markers).
 export TOP_ROW_HALO_Y ?= 0.5
+# Rows that come within this of a bank's outer edge are cut across the bank and its side halos.
+export TOP_BANK_OUTER_HALO = 2.5
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -150,6 +152,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/port_net_names.tcl
 # Margins of the repair after the antenna diodes, as the lane's flow uses them
 export TOP_ROUTE_SLEW_MARGIN = 40
 export TOP_ROUTE_CAP_MARGIN = 20
+export TOP_RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export EDGE_DIODE_CELL = sg13g2_antennanp
 export EDGE_DIODE_BLOCKS = mda_lane

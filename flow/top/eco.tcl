@@ -7,6 +7,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+# The final netlist, which sign-off extracted, names the port nets after their ports.
+source $::env(TOP_DIR)/port_net_names.tcl
 
 proc eco_report {label} {
   puts "ECO $label"
@@ -46,6 +48,21 @@ source $::env(TOP_DIR)/clock_fanout.tcl
 log_cmd repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_CAP_MARGIN) -verbose
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# RESET REMOVAL IN SHIFT
+# In shift mode the reset ports are timed from the mean clock arrival of the port registers, and
+# the reset synchronizers are clocked up to 0.25 ns after it, so their removal at the fast corner
+# missed by up to 0.1 ns (top-build-4). The flow repairs the functional mode only, so one delay
+# cell, about 0.23 ns at the fast corner, goes ahead of the synchronizers' reset pins. In the
+# functional mode the reset ports are bounded by a maximum delay of a period.
+foreach synchronizer {u_core_reset u_axi_reset} {
+  set loads [get_pins -of_objects [get_cells $synchronizer.stages*] -filter "name == RESET_B"]
+  if {![llength $loads]} { utl::error FLW 994 "no reset pins found in $synchronizer" }
+  set net [get_nets -of_objects [lindex $loads 0]]
+  insert_buffer -buffer_cell $::env(TOP_RESET_DELAY_CELL) -net $net -load_pins $loads \
+    -buffer_name ${synchronizer}_removal_delay -net_name ${synchronizer}_removal
+  utl::info FLW 993 "delay cell ahead of [llength $loads] reset pins of $synchronizer"
+}
 
 # Legalize only what the repair added or resized
 set locked {}
