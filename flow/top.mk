@@ -142,7 +142,7 @@ top-eco:
 	cp -rp $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_SOURCE)/. $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)/
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(TOP_FLOW_DIR)/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) finish
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-finish do-gds
 	$(call TOP_CLOCK_REPORT,final,6_final,$(TOP_ECO_VARIANT))
 
 top-closed: top-final
