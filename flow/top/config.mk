@@ -105,8 +105,9 @@ export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 
 # PLACEMENT
-# Wire parasitics fitted to the extraction rules, as in the lane
-export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
+# Wire parasitics fitted to the extraction rules, with the capacitance scaled to the top's routed nets
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
+export TOP_WIRE_CAP_FACTOR = 1.44
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
