@@ -185,15 +185,56 @@ foreach {check side} {setup max hold min} {
 }
 
 # ANNOTATION
-# Every driver must carry extracted parasitics. A net that crosses the lane edge is annotated
-# from both files and is still counted as partial.
+# Every driver of a loaded net must carry extracted parasitics. A net that crosses the lane edge
+# is annotated from both files and is still counted as partial. A driver with no load has no wire
+# to annotate (the tree's dummy loads, unused SRAM outputs, unread ports), and is counted apart.
 set annotation [exec cat $report_dir/$session.annotation.rpt]
 set unannotated 0
 set partial 0
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-row "drivers without parasitics: $unannotated, partly annotated: $partial (see $session.annotation.rpt)"
-if {!$trial && $unannotated > 0} { lappend failures "$unannotated nets without parasitics" }
+set loaded 0
+set unloaded 0
+set unparsed 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {[string match "Found *" $name]} break
+  set found 0
+  foreach pattern [list $name [string map {"\[" "\\\[" "\]" "\\\]"} $name]] {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 1} {
+      set nets [get_nets -quiet -of_objects $pins]
+      set found 1
+      break
+    }
+    if {[llength [get_ports -quiet $pattern]] == 1} {
+      set nets [get_nets -quiet $pattern]
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    incr unparsed
+    continue
+  }
+  set loads 0
+  foreach net $nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "input"} { incr loads }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "output"} { incr loads }
+    }
+  }
+  if {$loads} { incr loaded } else { incr unloaded }
+}
+if {$loaded + $unloaded + $unparsed != $unannotated} {
+  lappend failures "annotation report lists [expr {$loaded + $unloaded + $unparsed}] drivers, not $unannotated"
+}
+row "drivers without parasitics: $loaded with loads, $unloaded with none, $unparsed not found; partly annotated: $partial (see $session.annotation.rpt)"
+if {!$trial && $loaded > 0} { lappend failures "$loaded loaded nets without parasitics" }
+if {$unparsed > 0} { lappend failures "$unparsed unannotated drivers not found in the netlist" }
 close $table
 
 if {[llength $failures]} {
