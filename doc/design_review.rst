@@ -170,8 +170,8 @@ tests land.
      - moderate
      - The top's hold repair sees each lane through its fast view, with the lane's clock-tree-path delay, and repairs the top's
        side of every lane port. Flat timing with both levels' extracted parasitics at the fast corner is the check.
-     - ``make flat-timing`` on the routed top (run top-build-3)
-     - open until that run
+     - ``make flat-timing`` on the routed top (run top-build-4 after its ECO round)
+     - met: the lane-to-top update bus holds by +0.115 ns at the fast corner, and every group meets hold
    * - CT-4
      - The latency balancer hangs up to 18 sinks on one delay buffer (``delaybuf_18_clk``, 18 loads; ``delaybuf_145_clk`` and
        ``delaybuf_162_clk``, 16; ``delaybuf_37_clk``, 9, with seven small gate copies of the result unit on it), and the

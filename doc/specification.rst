@@ -499,57 +499,73 @@ cells in repair.
      - 29,026
      - 30,007
 
-.. list-table:: Top, run top-build-2, variant edge
+.. list-table:: Top, runs top-build-2 (variant edge) and top-build-4 (variant clone_eco)
    :header-rows: 1
 
    * - unit or kind
      - placed (``3_place.odb``)
      - global route (``5_1_grt.odb``)
+     - routed, after the ECO round (top-build-4, ``6_final.v``)
    * - crossbar
      - 2,181
      - 2,184
+     - 2,191
    * - banks' logic
      - 8,106
      - 8,102
+     - 8,077
    * - result unit
      - 7,851
      - 7,852
+     - 7,839
    * - register port
      - 3,731
      - 3,735
+     - 3,731
    * - sequencer and core control
      - 1,117
      - 1,113
+     - 1,117
    * - reference broadcast
      - 470
      - 470
+     - 467
    * - reset synchronizers
      - 10
      - 10
+     - 105
    * - clock tree
      - --
      - 2,170
+     - 2,344
    * - clock gates
      - 70
      - 70
+     - 145
    * - hold buffers
      - --
      - 5,492
+     - 1,383
    * - repair buffers
      - 3,020
      - 3,363
+     - 3,478
    * - port buffers
      - 280
+     - 286
      - 286
    * - ties
      - 902
      - 902
+     - 880
    * - antenna diodes
      - --
      - 1,704
+     - --
    * - total
      - 27,738
      - 37,453
+     - 32,043
 
 What the tables show:
 

@@ -238,3 +238,47 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_third_pass.rst
+   * - top-build-4, variant clone
+     - mda_top
+     - 62aafdc, clock gate copies, no regions
+     - detailed route (stopped at the ninth iteration, 4,337 violations over the banks)
+     - +0.046 (global route)
+     - --
+     - +0.05 (global route)
+     - 0
+     - --
+     - --
+     - top_fourth_pass.rst
+   * - top-build-4, variant clone
+     - mda_top
+     - a947fbe, banks blocked on Metal2 to Metal4, TopMetal1 at 0.40
+     - sign-off (SIGNOFF FAIL, run top4)
+     - -2.635
+     - -938.9
+     - met
+     - 0
+     - 6
+     - 640,110
+     - top_fourth_pass.rst
+   * - top-build-4, variant clone_eco
+     - mda_top
+     - 631d2dd, ECO round on the routed database
+     - sign-off (SIGNOFF FAIL, run top4_eco)
+     - -2.128
+     - -124.4
+     - +0.050
+     - 0
+     - 6
+     - 643,630
+     - top_fourth_pass.rst
+   * - top-build-5, variant cal
+     - mda_top
+     - 5fbff93, estimates scaled by 1.44
+     - detailed route (running at the time of writing)
+     - +0.01 (global route)
+     - --
+     - -0.17 (global route)
+     - 0
+     - --
+     - --
+     - top_fourth_pass.rst

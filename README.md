@@ -8,32 +8,32 @@ and sums the in-band EVM and notch NPR totals, with a record sequencer and an AX
 ![Routed top, Metal3 to TopMetal2: four lanes around the bank spine](runs/top_routed.png)
 
 The design is **not signed off**. The lane partition `mda_lane` passes the full sign-off on the frozen RTL (SIGNOFF PASS,
-both modes, DRC and LVS included, run lane-build-8). The top `mda_top` was routed to GDS and run through the full sign-off
-once, on the RTL before the last three changes (SIGNOFF FAIL, run top-build-1). No top from the frozen RTL has been routed
-to GDS: top-build-2 stopped at global route, its detailed route stalled at four shorts, and the top's clock tree laid out
-for the spine (top-build-3) has been judged at global route only. The top's failing items are listed in `signoff/pending`
-and explained in `runs/top_first_pass.rst`, `runs/top_second_pass.rst` and `runs/top_third_pass.rst`, so the subsystem as a
-whole is not signed off.
+both modes, DRC and LVS included, run lane-build-8). The top `mda_top` from the frozen RTL is routed to GDS with a clock
+tree laid out for the spine and one scripted ECO round (top-build-4), and fails the full sign-off in three checks: setup
+(-2.128 ns at the slow corner, 347 endpoints), slew and capacitance on the same long nets, and six well-spacing markers at
+bank corners. Clocks, LVS, gate-level simulation, crossings, equivalence, antenna, IR and hold in every mode pass. Each
+miss is a row of `signoff/pending` and is explained in `runs/top_fourth_pass.rst`. No clean rebuild has yet signed off
+both levels, so the release has not been made.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.477 ns, hold +0.002 ns (fast), extracted | runs: lane-build-8 (sign-off) |
-| core clock, top | as above | setup -3.84 ns (slow), hold -0.38 ns (fast), extracted, on the RTL before freeze; top-build-2 stopped at global route | runs: top-build-1 (sign-off), top-build-2 |
+| core clock, top | as above | setup -2.128 ns (slow, 347 endpoints), hold +0.050 ns (fast), extracted | runs: top-build-4 after its ECO round (sign-off run top4_eco) |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
 | lane utilization at RTL freeze | 52% | 51.86% on the fixed outline (1,840.32 x 782.46 um) at the frozen netlist | runs: lane-build-8 |
 | plain channel between lanes | at most 60 um | 56.70 um | `make top-check-floorplan` |
-| top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.71 ns at global route with the clk trunk (3.05 ns with the stock tree) | runs: top-build-3 region7, top-build-2 edge |
+| top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.43 ns over the top's and lanes' registers at global route; at sign-off, port skew 0.084 ns and register clock slew 144 ps at typical (limit 150) | runs: top-build-4 (variant clone), sign-off run top4_eco |
 | die area | lane at most 1,440,000 um2, top at most 8,283,200 um2 | lane 1,439,977 um2, top 8,283,157 um2 | outlines of lane-build-8 and top-build-3 |
 | lane size | planned 34,000 cells | 27,184 logic cells synthesized (35,439 with buffers and ties) | runs: lane-build-8 |
 | idle standard-cell power | at most 15% of the workload's | 8.41% after DONE, 8.41% armed, 9.22% in a pause (routed netlists of top-build-1 and lane-build-3, 99.4% of pins annotated) | `make idle-ratio`, top-build-1 |
 | static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.188% (VDD), 0.856% (VSS); added with the lane of lane-build-3, 0.274% and 0.931% | runs: lane-build-8, top-build-1; `make ir-total` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
-| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL in 8 checks, each listed in `signoff/pending` | runs: lane-build-8, top-build-1 |
+| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL in slack, electrical, DRC (and record), each listed in `signoff/pending` | runs: lane-build-8, top-build-4 |
 
 Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 7ff5fb4 (first frozen at 6faf488,
 then changed three times for the reasons that the specification lists under RTL freeze).
@@ -43,34 +43,33 @@ then changed three times for the reasons that the specification lists under RTL 
 Closed: specification and interface, reference model, full RTL of both levels (frozen), a self-checking testbench whose ten
 runs pass on the RTL, a lane-level bench, mutants and coverage above their bars, both latencies on the RTL and on the routed
 netlists, every bench run from 20 random register starts, `ROT_ITERATIONS` set to 12 from measured counts, the lane signed
-off on the frozen RTL, the top routed to GDS and run through the full sign-off once, the review table's tests for DR-1 to
-DR-8 and R-1 to R-6, the review of the top's clock tree (CT-1 to CT-3), the integration notes with the lane's measured clock
-insertion and pin order, the interface's outcomes where requests meet (`make collisions`), the measured size by unit, and
-the hand-off views of the lane (`make handoff`).
+off on the frozen RTL, the review table's tests for DR-1 to DR-8 and R-1 to R-6, the reviews of the top's clock tree (CT-1
+to CT-6), the integration notes with the lane's measured clock insertion and pin order, the interface's outcomes where
+requests meet (`make collisions`), the measured size by unit, and the hand-off views (`make handoff`).
+
+On the top, closed by top-build-4 (`runs/top_fourth_pass.rst`):
+
+- Clock tree. `clk` reaches the spine's strips, columns and control area through a trunk of our own, and every clock gate
+  is copied into each group of the trunk that holds some of its registers, so no clock net below TopMetal1 crosses a bank.
+  The top's and lanes' registers spread 0.43 ns at global route (3.05 ns with the stock tree), and the sign-off clocks
+  check passes (port skew 0.084 ns, register clock slew 144 ps at typical against 150).
+- Hold in every mode and corner, with recovery and removal, at sign-off and in flat timing of both levels, the lane-to-top
+  update bus included (+0.115 ns at fast, where top-build-1 missed by 0.24 ns).
+- LVS, gate-level simulation from random starts, crossings, equivalence, antenna and IR at sign-off. The rows stop short of
+  the banks' pin edges, which removed the 4,618 DRC markers of top-build-1.
+- Detailed routing: with the banks blocked on Metal2 to Metal4 and TopMetal1 given to the global router at the tracks that
+  a wire can use, the top routes clean in 35 minutes at 13 threads.
 
 Open on the top (each sign-off item is a row of `signoff/pending`):
 
-- Clock tree. The stock tree builder balances on placement estimates that draw a clock net straight across a bank, while
-  every vertical layer below TopMetal1 is blocked there, so its `clk` registers spread over 3.05 ns at global route
-  (top-build-2). Setup (-3.84 ns), hold (-0.38 ns), register clock slew (561 ps against 150 ps) and port skew (0.78 ns
-  against 0.5 ns) of top-build-1 follow from it. The top now holds each unit's registers to the region that its pins face
-  and drives `clk` through a trunk of buffer chains up the columns beside the banks (the specification, section Top clock
-  tree). At a global route of that tree the top's `clk` registers and the lanes' registers spread 0.71 ns (3.38 to 4.09 ns,
-  slow, trial region7), against the aim of 0.5 ns.
-- Data paths between moved registers. The logic stays where global placement put it for the registers' first places, so
-  the first global route with the regions read -6.24 ns of setup and the stage's repair -1.94 ns (trial region6). The next
-  try is an exclusive fence for each region with its registers and their input logic (`runs/top_third_pass.rst`).
-- Detailed routing. The route of top-build-2's old tree fell to 4 Metal2 shorts by its 35th iteration and kept them; it was
-  stopped after 3 h 44 min with no database. The top's detailed route now ends after 40 iterations and leaves the rest to
-  the ECO stage.
-- The stream ports' hold cells count as their port buffers (829ffec), which cleared the side edges' global-route overflow
-  of top-build-2; the sign-off's port check has not yet judged it on a routed top.
-- DRC and LVS of top-build-1 (rows touching the banks' pin edges). The rows now stop 0.5 um short of the banks; no routed
-  top has confirmed it yet.
-- Gate-level simulation with random register starts and the crossings check on the top: fixed in the RTL (commit
-  4b54c88, `make bench-random` and the lane's sign-off pass), not yet confirmed by a top sign-off run.
-- Flat timing across both levels (top-build-1) shows a hold miss of 0.24 ns at the fast corner on the lane-to-top update
-  bus that the lane's views hide, and 826 drivers without parasitics.
+- Setup -2.128 ns at the slow corner (347 endpoints) and 48 slew and 68 capacitance misses, on bank read-select trees and
+  long single-strength nets. The routed nets carry a median 1.44 times the capacitance that the global-route repair was
+  given, and the ECO round, timed with sign-off's extraction, could resize cells but not buffer long nets. The estimates
+  are scaled by 1.44 since 5fbff93; top-build-5 with that setting was routing when this was written.
+- Six NW.b1 markers at the corners of the banks' outer edges. The rows beside those edges are cut since 631d2dd, not yet
+  confirmed on a routed top.
+- Release 1.0: a clean rebuild from an empty build folder (`make signoff`, which now runs the ECO round and signs off its
+  result) was started at 631d2dd and had not ended.
 
 Weaknesses:
 
@@ -78,6 +77,9 @@ Weaknesses:
   kit's newer copy (revision 0.1.4) lane-build-3 read -0.153 ns of setup at the slow corner; the frozen lane was not
   timed with it.
 - The lane's hold at the fast corner passes by 1.7 ps (lane-build-8).
+- The top's register clock slew is 144 ps at the typical corner against the sign-off's 150 ps (top-build-4).
+- Clock gates are copied for trunk groups that hold only one or two of their registers (8 copies drive a single register in
+  top-build-4), which costs area and leakage but breaks no limit.
 - A stricter copy of the kit's antenna deck, run on the top's GDS of top-build-1, found two gates inside each lane's SRAM
   `u_period_acc.u_sum_high` at a ratio of 242.8 on Metal3 (limit 200), while the lane's own GDS (lane-build-8) had none
   over 200. The sign-off command's antenna check, which runs the kit's deck, is the rule, so that copy is no longer run
