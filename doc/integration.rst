@@ -4,8 +4,8 @@ Integration notes
 Peregrine-MDA is handed to the chip as one hard block, ``mda_top``, 4,968.96 x 1,666.98 um. It holds four placements of one
 hardened lane, ``mda_lane`` (1,840.32 x 782.46 um), two on each side of a spine with the crossbar, the eight banks, the result
 unit, the sequencer and the AXI4-Lite register port. The lane is signed off on the frozen RTL (SIGNOFF PASS, run
-lane-build-8). The top is not signed off. Its only sign-off run (top-build-1) was on the RTL before freeze and failed, and its
-build from the frozen RTL (top-build-2) stopped at global route. The open items are listed at the end of these notes.
+lane-build-8). The top is not signed off. Its build from the frozen RTL (top-build-4, after its ECO round) is routed to GDS
+and fails sign-off in setup, slew and capacitance and six DRC markers. The open items are listed at the end of these notes.
 
 Run names are those of the table of runs.
 
@@ -289,9 +289,9 @@ shift mode the tester drives both pins at 40 ns with their rising edges aligned.
 Inside the block one tree from ``clk`` feeds the four lane clock pins, the banks and the spine's registers, and ``axi_clk``'s
 own tree is balanced to ``clk`` at the registers that exchange data. Every port budget of the top is counted from the mean
 register clock arrival of its clock, so the chip's registers that talk to the block must be clocked in balance with that mean.
-At the slow corner the tree of top-build-2 put the ``clk`` registers at a mean of 3.02 ns (2.78 to 3.31 ns) and the
-``axi_clk`` registers at 2.75 ns after the ports. These are estimates at the tree, with placement parasitics and the lanes from
-their views. The top's tree is not closed (see Known weaknesses).
+At sign-off of top-build-4 (after its ECO round, extracted) the ``clk`` port registers are clocked at a mean of 3.469 ns
+after the port at the slow corner, 2.194 ns at typical and 1.496 ns at fast, and the ``axi_clk`` port registers at 3.926,
+2.422 and 1.586 ns. Every port register lies within 0.12 ns of its clock's mean.
 
 Resets
 ~~~~~~
@@ -451,18 +451,11 @@ Known weaknesses
 The top is not signed off, and so neither is the subsystem. Each of its failing sign-off items stands in the project's
 pending list. In short:
 
-- Clock tree. In top-build-1 the extracted ``clk`` registers spread over 2.9 ns at the slow corner, because clock nets between
-  strips of the spine are routed round the banks on weak gate outputs. Setup -3.84 ns at slow, hold -0.38 ns at fast, a
-  register clock slew of 561 ps against 150 ps and a port-register spread of 0.78 ns against 0.5 ns follow from it.
-- Global routing of top-build-2 overflowed at the die's side edges. With a hold delay cell counted as a port's buffer it
-  closed with no overflow (setup -0.32 ns, hold +0.03 ns, estimates), and it was not routed further.
-- DRC and LVS of top-build-1 failed where rows touched the banks' pin edges (4,618 well and implant markers, 8 LVS faults).
-  The rows now stop 0.5 um short of the banks, which no routed top has confirmed yet.
-- Gate-level simulation from random register starts and the crossings check failed on top-build-1. Both are fixed in the RTL
-  (commit 4b54c88) and not yet confirmed by a sign-off run of the top.
-- In top-build-1, 102 pins were over the slew limit and 156 over the capacitance limit at the slow corner.
-- Flat timing of both levels (top-build-1) shows a hold miss of 0.24 ns at the fast corner on the lane-to-top update bus
-  (53 endpoints), which the lane's views do not show, and 826 drivers without parasitics.
+- Setup at the slow corner misses by 2.128 ns on 347 endpoints of top-build-4 (after its ECO round), on the banks' read
+  select trees and long single-strength nets, and 48 pins are over the slew limit and 68 over the capacitance limit there.
+  Hold, recovery and removal are met in every mode and corner, in sign-off and in flat timing of both levels.
+- Six NW.b1 markers stand at the corners of the banks' outer edges in top-build-4. The rows there are cut in the flow since
+  631d2dd, which no routed top has confirmed yet. LVS, gate-level simulation from random starts and the crossings check pass.
 - The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4,
   lane-build-3 read -0.153 ns of setup at the slow corner, and the frozen lane was not timed with it.
 - The lane's hold at the fast corner passes by 1.7 ps (lane-build-8).

@@ -151,5 +151,13 @@ same synthesis, with the rows cut along the banks' outer edges, gave at global r
 root were sized on the new estimate. Its detailed route, ECO round and sign-off had not ended when this record was
 written.
 
-Not done in this pass: a routed top with the outer-edge row cuts, a second ECO round that can buffer long nets, and the
-clean rebuild from an empty build folder, which was started at 631d2dd and had reached the top's detailed route.
+Clean rebuild (started at 631d2dd)
+----------------------------------
+
+``make signoff`` from a fresh clone with an empty build folder, at 8 threads, ran the lane's flow, views and sign-off and the
+top's flow. The lane's routed netlist came out equal to lane-build-8's (same MD5 of ``6_final.v``), and its sign-off had
+passed 26 checks, DRC still running, when the run was stopped during the top's detailed route, after 85 minutes, to give
+its cores to top-build-5. It had not reached the ECO round, the top's sign-off or the own checks.
+
+Not done in this pass: a routed top with the outer-edge row cuts, a second ECO round that can buffer long nets, and a
+clean rebuild that ends.
