@@ -338,15 +338,15 @@ registers. Each lane's four chains are brought out to ports of their own.
    * - [19:16]
      - 4
      - ``clk``
-     - 1,096 to 1,097 (top-build-1)
+     - 1,096, 1,096, 1,096 and 1,097 (top-build-4)
    * - [20]
      - 1
      - ``axi_clk``
-     - 425 (top-build-1)
+     - 425 (top-build-4)
 
 The lane's chain lengths come from the scan shift simulation (``scripts/sim_scan.py``) on the netlist of lane-build-8, in
-which every chain shifted its pattern through in exactly its length. The top's come from the same check on top-build-1, built
-from the RTL before freeze. The RTL ties ``scan_out`` low and the flow stitches the chains after placement, so only the
+which every chain shifted its pattern through in exactly its length. The top's come from the same check on the final netlist
+of top-build-4 after its ECO round. The RTL ties ``scan_out`` low and the flow stitches the chains after placement, so only the
 netlists shift.
 
 ``scan_en`` high selects the scan inputs and opens every clock gate. ``test_mode`` high bypasses both reset synchronizers.

@@ -29,7 +29,7 @@ both levels, so the release has not been made.
 | top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.43 ns over the top's and lanes' registers at global route; at sign-off, port skew 0.084 ns and register clock slew 144 ps at typical (limit 150) | runs: top-build-4 (variant clone), sign-off run top4_eco |
 | die area | lane at most 1,440,000 um2, top at most 8,283,200 um2 | lane 1,439,977 um2, top 8,283,157 um2 | outlines of lane-build-8 and top-build-3 |
 | lane size | planned 34,000 cells | 27,184 logic cells synthesized (35,439 with buffers and ties) | runs: lane-build-8 |
-| idle standard-cell power | at most 15% of the workload's | 8.41% after DONE, 8.41% armed, 9.22% in a pause (routed netlists of top-build-1 and lane-build-3, 99.4% of pins annotated) | `make idle-ratio`, top-build-1 |
+| idle standard-cell power | at most 15% of the workload's | 9.58% after DONE, 9.58% armed, 10.38% in a pause (routed netlists of top-build-4 after its ECO round and lane-build-8, 99.4% of pins annotated) | `make idle-ratio`, top-build-4 |
 | static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.188% (VDD), 0.856% (VSS); added with the lane of lane-build-3, 0.274% and 0.931% | runs: lane-build-8, top-build-1; `make ir-total` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
@@ -57,6 +57,10 @@ On the top, closed by top-build-4 (`runs/top_fourth_pass.rst`):
   update bus included (+0.115 ns at fast, where top-build-1 missed by 0.24 ns).
 - LVS, gate-level simulation from random starts, crossings, equivalence, antenna and IR at sign-off. The rows stop short of
   the banks' pin edges, which removed the 4,618 DRC markers of top-build-1.
+- Own checks on the final netlists of top-build-4 (after its ECO round) and lane-build-8: four-state reset simulation,
+  both latencies for every lane and bank pair and every reference pair, scan shift through all 21 chains, clock tree
+  (latency, skew and slew at every corner and mode), TopMetal2 spacing and the idle ratio pass. Flat timing passes hold
+  everywhere and fails only the top's setup miss.
 - Detailed routing: with the banks blocked on Metal2 to Metal4 and TopMetal1 given to the global router at the tracks that
   a wire can use, the top routes clean in 35 minutes at 13 threads.
 
