@@ -425,9 +425,9 @@ straps, horizontal lines 4.0 um wide in VDD and VSS pairs 5.0 um apart every 50.
 centred in the channel between the lanes. Beneath them the top's TopMetal1 runs upright in pairs of 3.2 um lines, about every
 50 um, through the spine and the two side strips.
 
-The top's share of the 3% IR-drop limit is 1.5% a rail. The sign-off run of top-build-1 read 0.188% on VDD and 0.856% on VSS,
-and ``make ir-total`` added the lane's drop of lane-build-3 to 0.274% and 0.931%. These figures are static and take the
-supplies as ideal at every TopMetal2 pin shape, and they were not repeated for the frozen RTL. The limit covers the block from
+The top's share of the 3% IR-drop limit is 1.5% a rail. The sign-off run of top-build-4 (after its ECO round) read 0.036% on
+VDD and 0.038% on VSS, and ``make ir-total`` added the lane's drop of lane-build-8 to 0.111% and 0.114%. These figures are
+static and take the supplies as ideal at every TopMetal2 pin shape. The limit covers the block from
 its TopMetal2 pins down, and the drop of the chip's grid up to those pins is not in it.
 
 What the chip must provide

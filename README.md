@@ -30,7 +30,7 @@ both levels, so the release has not been made.
 | die area | lane at most 1,440,000 um2, top at most 8,283,200 um2 | lane 1,439,977 um2, top 8,283,157 um2 | outlines of lane-build-8 and top-build-3 |
 | lane size | planned 34,000 cells | 27,184 logic cells synthesized (35,439 with buffers and ties) | runs: lane-build-8 |
 | idle standard-cell power | at most 15% of the workload's | 9.58% after DONE, 9.58% armed, 10.38% in a pause (routed netlists of top-build-4 after its ECO round and lane-build-8, 99.4% of pins annotated) | `make idle-ratio`, top-build-4 |
-| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.188% (VDD), 0.856% (VSS); added with the lane of lane-build-3, 0.274% and 0.931% | runs: lane-build-8, top-build-1; `make ir-total` |
+| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.036% (VDD), 0.038% (VSS); added, 0.111% and 0.114% | runs: lane-build-8, top-build-4 after its ECO round; `make ir-total` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
 | sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL in slack, electrical, DRC (and record), each listed in `signoff/pending` | runs: lane-build-8, top-build-4 |
@@ -59,7 +59,7 @@ On the top, closed by top-build-4 (`runs/top_fourth_pass.rst`):
   the banks' pin edges, which removed the 4,618 DRC markers of top-build-1.
 - Own checks on the final netlists of top-build-4 (after its ECO round) and lane-build-8: four-state reset simulation,
   both latencies for every lane and bank pair and every reference pair, scan shift through all 21 chains, clock tree
-  (latency, skew and slew at every corner and mode), TopMetal2 spacing and the idle ratio pass. Flat timing passes hold
+  (latency, skew and slew at every corner and mode), TopMetal2 spacing, the idle ratio and the IR sum pass. Flat timing passes hold
   everywhere and fails only the top's setup miss.
 - Detailed routing: with the banks blocked on Metal2 to Metal4 and TopMetal1 given to the global router at the tracks that
   a wire can use, the top routes clean in 35 minutes at 13 threads.
