@@ -274,11 +274,11 @@ area is standard-cell area. A dash means the stage was not reached.
    * - top-build-5, variant cal
      - mda_top
      - 5fbff93, estimates scaled by 1.44
-     - detailed route (running at the time of writing)
-     - +0.01 (global route)
-     - --
-     - -0.17 (global route)
+     - detailed route and sign-off's extraction; ECO round running at the time of writing
+     - -0.839 (extracted, before the ECO round)
+     - -36.5
+     - -0.117
      - 0
-     - --
+     - 0 (router)
      - --
      - top_fourth_pass.rst

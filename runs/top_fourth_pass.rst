@@ -141,15 +141,23 @@ edge (``wire15693``, ``sg13g2_buf_4`` at 2088.48 to 2092.32 um, 2.2 um below pai
 NWell within 1.8 um of the bank's own. ``flow/top/rows.tcl`` cuts those rows across the bank and its side halos since
 631d2dd; no routed top has confirmed it yet.
 
-Calibrated estimates (top-build-5, variant ``cal``, in progress)
------------------------------------------------------------------
+Calibrated estimates (top-build-5, variant ``cal``)
+---------------------------------------------------
 
-From 5fbff93 the top's estimates scale the fitted wire capacitance by 1.44 (``flow/top/layer_rc.tcl``). A trial from the
-same synthesis, with the rows cut along the banks' outer edges, gave at global route no overflow, setup +0.01 ns and hold
--0.17 ns after the stage's repair, with the ``clk`` registers at 3.313 to 3.812 ns and the lanes' at 3.380 to 3.598 ns
-(slow), but the ``axi_clk`` registers at 4.209 to 4.497 ns, 0.77 ns after ``clk``'s mean: the delay cells at ``axi_clk``'s
-root were sized on the new estimate. Its detailed route, ECO round and sign-off had not ended when this record was
-written.
+From 5fbff93 the top's estimates scale the fitted wire capacitance by 1.44 (``flow/top/layer_rc.tcl``). A build from the
+same synthesis, with the rows cut along the banks' outer edges, at 6 threads while other runs shared the machine:
+
+- Global route: no overflow, setup +0.01 ns and hold -0.17 ns after the stage's repair. The ``clk`` registers at 3.313 to
+  3.812 ns and the lanes' at 3.380 to 3.598 ns (slow), but the ``axi_clk`` registers at 4.209 to 4.497 ns, 0.77 ns after
+  ``clk``'s mean: the delay cells at ``axi_clk``'s root were sized on the new estimate.
+- Detailed route: no violation, and no antenna violation after its repair rounds.
+- Sign-off's extraction, read by the ECO round's first report: setup -0.839 ns (TNS -36.5 ns), hold -0.117 ns, where
+  top-build-4 read -2.635 ns (TNS -1,088.8 ns in the same report); no pin over the slew limit. The flow's own final report
+  read -0.30 ns (TNS -1.04 ns).
+- The ECO round: 271 slew, 49 capacitance and 15 fanout misses repaired (157 cells resized, 71 buffers), 162 setup
+  endpoints to -0.013 ns with one left, 10 hold buffers, 281 instances new, resized or moved and 765 nets routed again.
+
+The ECO round's detailed route, its GDS and the sign-off of top-build-5 had not ended when this record was written.
 
 Clean rebuild (started at 631d2dd)
 ----------------------------------
