@@ -69,7 +69,8 @@ Open on the top (each sign-off item is a row of `signoff/pending`):
 - Setup -2.128 ns at the slow corner (347 endpoints) and 48 slew and 68 capacitance misses, on bank read-select trees and
   long single-strength nets. The routed nets carry a median 1.44 times the capacitance that the global-route repair was
   given, and the ECO round, timed with sign-off's extraction, could resize cells but not buffer long nets. The estimates
-  are scaled by 1.44 since 5fbff93; top-build-5 with that setting was routing when this was written.
+  are scaled by 1.44 since 5fbff93: routed with that setting, top-build-5 reads -0.839 ns (TNS -36.5 ns) at sign-off's
+  extraction before its ECO round, against -2.635 ns for top-build-4. Its ECO round and sign-off had not ended.
 - Six NW.b1 markers at the corners of the banks' outer edges. The rows beside those edges are cut since 631d2dd, not yet
   confirmed on a routed top.
 - Release 1.0: a clean rebuild from an empty build folder (`make signoff`, which now runs the ECO round and signs off its
