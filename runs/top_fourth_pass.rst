@@ -141,6 +141,13 @@ edge (``wire15693``, ``sg13g2_buf_4`` at 2088.48 to 2092.32 um, 2.2 um below pai
 NWell within 1.8 um of the bank's own. ``flow/top/rows.tcl`` cuts those rows across the bank and its side halos since
 631d2dd; no routed top has confirmed it yet.
 
+Hand-off views of the routed top
+--------------------------------
+
+``make handoff`` on top-build-4 after its ECO round wrote the top's GDS, LEF abstract, netlist and power-pin netlist, a
+Liberty view and a SPEF for each of slow, typical and fast, and the SDC of both modes, from ``6_final.odb`` of variant
+``clone_eco``. Until this pass the top's views had been built only from a global-route database.
+
 Calibrated estimates (top-build-5, variant ``cal``)
 ---------------------------------------------------
 
