@@ -164,7 +164,8 @@ same synthesis, with the rows cut along the banks' outer edges, at 6 threads whi
 - The ECO round: 271 slew, 49 capacitance and 15 fanout misses repaired (157 cells resized, 71 buffers), 162 setup
   endpoints to -0.013 ns with one left, 10 hold buffers, 281 instances new, resized or moved and 765 nets routed again.
 
-The ECO round's detailed route, its GDS and the sign-off of top-build-5 had not ended when this record was written.
+The ECO round's detailed route stood at 48 violations in its stubborn-tile iterations when this record was written, so
+the ECO round's GDS and the sign-off of top-build-5 are still to come.
 
 Clean rebuild (started at 631d2dd)
 ----------------------------------
