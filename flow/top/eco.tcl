@@ -18,6 +18,10 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
+# A net that the repair changes loses its extracted parasitics and is estimated again. With no
+# estimate in force the resizer fell back to wire-load models (EST-0027), that is to no wire at
+# all: the ECO round of the release run read +0.013 ns after its repair, and sign-off -1.591 ns.
+estimate_parasitics -placement
 foreach {corner file} [list slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef] {
   if {![file isfile $file]} { utl::error FLW 990 "missing parasitics $file" }
   log_cmd read_spef -corner $corner $file
@@ -48,6 +52,7 @@ source $::env(TOP_DIR)/clock_fanout.tcl
 log_cmd repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_CAP_MARGIN) -verbose
 repair_timing_helper -setup
 repair_timing_helper -hold
+eco_report "after repair"
 
 # RESET REMOVAL IN SHIFT
 # In shift mode the reset ports are timed from the mean clock arrival of the port registers, and
