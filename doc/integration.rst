@@ -4,8 +4,9 @@ Integration notes
 Peregrine-MDA is handed to the chip as one hard block, ``mda_top``, 4,968.96 x 1,666.98 um. It holds four placements of one
 hardened lane, ``mda_lane`` (1,840.32 x 782.46 um), two on each side of a spine with the crossbar, the eight banks, the result
 unit, the sequencer and the AXI4-Lite register port. The lane is signed off on the frozen RTL (SIGNOFF PASS, run
-lane-build-8). The top is not signed off. Its build from the frozen RTL (top-build-4, after its ECO round) is routed to GDS
-and fails sign-off in setup, slew and capacitance and six DRC markers. The open items are listed at the end of these notes.
+lane-build-8, and again in release 1.0 with the same netlist). The top is not signed off. Release 1.0 (``make signoff`` at
+8581836) routes it to GDS with no DRC marker and a clean LVS, and it fails sign-off in setup, recovery, slew and
+capacitance. The open items are listed at the end of these notes.
 
 Run names are those of the table of runs.
 
@@ -289,9 +290,9 @@ shift mode the tester drives both pins at 40 ns with their rising edges aligned.
 Inside the block one tree from ``clk`` feeds the four lane clock pins, the banks and the spine's registers, and ``axi_clk``'s
 own tree is balanced to ``clk`` at the registers that exchange data. Every port budget of the top is counted from the mean
 register clock arrival of its clock, so the chip's registers that talk to the block must be clocked in balance with that mean.
-At sign-off of top-build-4 (after its ECO round, extracted) the ``clk`` port registers are clocked at a mean of 3.469 ns
-after the port at the slow corner, 2.194 ns at typical and 1.496 ns at fast, and the ``axi_clk`` port registers at 3.926,
-2.422 and 1.586 ns. Every port register lies within 0.12 ns of its clock's mean.
+At sign-off of release 1.0 (extracted) the ``clk`` registers are clocked at a mean of 3.403 ns after the port at the slow
+corner, 2.155 ns at typical and 1.471 ns at fast, and the ``axi_clk`` registers at 3.437, 2.165 and 1.464 ns. Every port
+register lies within 0.21 ns of its clock's mean at slow (0.202 ns on ``clk``, 0.204 ns on ``axi_clk``).
 
 Resets
 ~~~~~~
@@ -425,8 +426,8 @@ straps, horizontal lines 4.0 um wide in VDD and VSS pairs 5.0 um apart every 50.
 centred in the channel between the lanes. Beneath them the top's TopMetal1 runs upright in pairs of 3.2 um lines, about every
 50 um, through the spine and the two side strips.
 
-The top's share of the 3% IR-drop limit is 1.5% a rail. The sign-off run of top-build-4 (after its ECO round) read 0.036% on
-VDD and 0.038% on VSS, and ``make ir-total`` added the lane's drop of lane-build-8 to 0.111% and 0.114%. These figures are
+The top's share of the 3% IR-drop limit is 1.5% a rail. The sign-off of release 1.0 read 0.044% on VDD and 0.046% on VSS,
+and ``make ir-total`` added the lane's drop to 0.119% and 0.123%. These figures are
 static and take the supplies as ideal at every TopMetal2 pin shape. The limit covers the block from
 its TopMetal2 pins down, and the drop of the chip's grid up to those pins is not in it.
 
@@ -451,14 +452,14 @@ Known weaknesses
 The top is not signed off, and so neither is the subsystem. Each of its failing sign-off items stands in the project's
 pending list. In short:
 
-- Setup at the slow corner misses by 2.128 ns on 347 endpoints of top-build-4 (after its ECO round), on the banks' read
-  select trees and long single-strength nets, and 48 pins are over the slew limit and 68 over the capacitance limit there.
-  Hold, recovery and removal are met in every mode and corner, in sign-off and in flat timing of both levels.
-- Six NW.b1 markers stand at the corners of the banks' outer edges in top-build-4. The rows there are cut in the flow since
-  631d2dd, which no routed top has confirmed yet. LVS, gate-level simulation from random starts and the crossings check pass.
+- Setup at the slow corner misses by 1.591 ns on 180 endpoints of release 1.0, on the banks' ``update_ready`` fanout
+  trees and long single-strength nets, and recovery by 0.290 ns on 22 endpoints of the reset tree into the banks; 15 pins
+  are over the slew limit and 17 over the capacitance limit there. Hold and removal are met in every mode and corner, in
+  sign-off and in flat timing of both levels.
+- DRC (0 markers), LVS, gate-level simulation from random starts and the crossings check pass in release 1.0.
 - The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4,
   lane-build-3 read -0.153 ns of setup at the slow corner, and the frozen lane was not timed with it.
-- The lane's hold at the fast corner passes by 1.7 ps (lane-build-8).
+- The lane's hold at the fast corner passes by 1.6 ps (release 1.0).
 - The SRAM antenna ratio of 242.8 found by the stricter deck in top-build-1 (see Antennas) was not traced.
 - The IR figures are static with ideal supplies at the TopMetal2 pins, and no bump or pad plan exists yet.
 
@@ -505,5 +506,5 @@ has all three corners, so no figure rests on a typical-only model.
 
 The lane's views were built and checked from lane-build-8: the GDS, the LEF and the netlists equal the flow's and
 sign-off's, the Liberty has the LEF's 287 pins and every fast clock-to-output arc is shorter than its slow one, and every
-connected net has parasitics in each SPEF. The top's views have been built only from a global-route database with
-estimated parasitics, since no top from the frozen RTL has been routed to GDS.
+connected net has parasitics in each SPEF. Release 1.0 built the views of both levels from its routed databases (the top's
+after its ECO round); the top's views carry its sign-off misses (setup, recovery, slew and capacitance at slow).

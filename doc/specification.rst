@@ -415,7 +415,8 @@ Measured size
 
 The statement of work estimates about 17,000 placed cells a lane and 16,000 in the top. The builds of the frozen RTL, with
 ``ROT_ITERATIONS`` at 12, the lowest accepted count, come to about 29,000 placed cells a lane and 30,000 routed (run
-lane-build-8), and to about 28,000 placed cells in the top (run top-build-2, flow variant edge). Each level is about 1.75 times
+lane-build-8, the same routed netlist as release 1.0), and to about 28,000 placed cells in the top (run top-build-2, flow
+variant edge) and 32,475 routed (release 1.0). Each level is about 1.75 times
 its estimate. The counts below are standard cells, macros aside, in the netlist named in each row. Fill and decap cells are
 never counted. The flow's routed Verilog leaves out antenna diodes, so they are given where a netlist carries them.
 
@@ -447,7 +448,7 @@ The database netlists were written with OpenROAD's ``write_verilog``. Four route
 The tables give the cells by unit. The lane's logic is the same at placement and after routing, and the top's changes by a few
 cells in repair.
 
-.. list-table:: Lane, run lane-build-8
+.. list-table:: Lane, run lane-build-8 (release 1.0 routes the same netlist)
    :header-rows: 1
 
    * - unit or kind
@@ -499,73 +500,89 @@ cells in repair.
      - 29,026
      - 30,007
 
-.. list-table:: Top, runs top-build-2 (variant edge) and top-build-4 (variant clone_eco)
+.. list-table:: Top, runs top-build-2 (variant edge), top-build-4 (variant clone_eco) and release 1.0
    :header-rows: 1
 
    * - unit or kind
      - placed (``3_place.odb``)
      - global route (``5_1_grt.odb``)
      - routed, after the ECO round (top-build-4, ``6_final.v``)
+     - routed, release 1.0 (``6_final.v``)
    * - crossbar
      - 2,181
      - 2,184
      - 2,191
+     - 2,194
    * - banks' logic
      - 8,106
      - 8,102
+     - 8,077
      - 8,077
    * - result unit
      - 7,851
      - 7,852
      - 7,839
+     - 7,848
    * - register port
      - 3,731
      - 3,735
+     - 3,731
      - 3,731
    * - sequencer and core control
      - 1,117
      - 1,113
      - 1,117
+     - 1,117
    * - reference broadcast
      - 470
      - 470
      - 467
+     - 468
    * - reset synchronizers
      - 10
      - 10
      - 105
+     - 90
    * - clock tree
      - --
      - 2,170
      - 2,344
+     - 2,361
    * - clock gates
      - 70
      - 70
      - 145
+     - 140
    * - hold buffers
      - --
      - 5,492
      - 1,383
+     - 1,301
    * - repair buffers
      - 3,020
      - 3,363
      - 3,478
+     - 3,973
    * - port buffers
      - 280
+     - 286
      - 286
      - 286
    * - ties
      - 902
      - 902
      - 880
+     - 889
    * - antenna diodes
      - --
      - 1,704
+     - --
      - --
    * - total
      - 27,738
      - 37,453
      - 32,043
+     - 32,475
 
 What the tables show:
 

@@ -274,11 +274,55 @@ area is standard-cell area. A dash means the stage was not reached.
    * - top-build-5, variant cal
      - mda_top
      - 5fbff93, estimates scaled by 1.44
-     - detailed route and sign-off's extraction; ECO round running at the time of writing
+     - detailed route and sign-off's extraction; DRC 0 markers (run top5_drc); ECO round stopped with 6 TopMetal1 shorts
      - -0.839 (extracted, before the ECO round)
      - -36.5
      - -0.117
      - 0
+     - 0 (sign-off)
+     - --
+     - top_fourth_pass.rst, top_fifth_pass.rst
+   * - release 1.0, lane
+     - mda_lane
+     - 8581836, make signoff from an empty build folder
+     - sign-off (SIGNOFF PASS, and with --release)
+     - +0.470
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 398,566
+     - top_fifth_pass.rst
+   * - release 1.0, top before the ECO round
+     - mda_top
+     - 8581836, make signoff from an empty build folder
+     - detailed route; sign-off's extraction
+     - -0.793
+     - -25.5
+     - +0.037
+     - 0
      - 0 (router)
      - --
-     - top_fourth_pass.rst
+     - top_fifth_pass.rst
+   * - release 1.0, top after the ECO round
+     - mda_top
+     - 8581836, make signoff from an empty build folder
+     - sign-off (SIGNOFF FAIL: slack, electrical, record; drc on a stale pending row)
+     - -1.591
+     - -90.7
+     - +0.037
+     - 0
+     - 0
+     - 649,564
+     - top_fifth_pass.rst
+   * - release top, ECO round with the estimate in force (variant rel_eco)
+     - mda_top
+     - eco.tcl after 8581836, on the release's routed top
+     - ECO round and sign-off's timing checks (run rel_eco_timing)
+     - -1.168
+     - -61.6
+     - +0.052
+     - 0
+     - 0 (router)
+     - --
+     - top_fifth_pass.rst

@@ -5,35 +5,42 @@ Peregrine-MDA is the modulation distortion analyzer of a four-receiver vector ne
 one complex bin per cycle. The top (`mda_top`) accumulates the cross spectra in eight 256x64 banks, fits each bin's linear gain
 and sums the in-band EVM and notch NPR totals, with a record sequencer and an AXI4-Lite register port.
 
-![Routed top, Metal3 to TopMetal2: four lanes around the bank spine](runs/top_routed.png)
+![Routed top of release 1.0, Metal3 to TopMetal2: four lanes around the bank spine](runs/release_top_routed.png)
 
-The design is **not signed off**. The lane partition `mda_lane` passes the full sign-off on the frozen RTL (SIGNOFF PASS,
-both modes, DRC and LVS included, run lane-build-8). The top `mda_top` from the frozen RTL is routed to GDS with a clock
-tree laid out for the spine and one scripted ECO round (top-build-4), and fails the full sign-off in three checks: setup
-(-2.128 ns at the slow corner, 347 endpoints), slew and capacitance on the same long nets, and six well-spacing markers at
-bank corners. Clocks, LVS, gate-level simulation, crossings, equivalence, antenna, IR and hold in every mode pass. Each
-miss is a row of `signoff/pending` and is explained in `runs/top_fourth_pass.rst`. No clean rebuild has yet signed off
-both levels, so the release has not been made.
+Release 1.0 is commit 8581836: `make signoff` from a fresh clone with an empty build folder, run once in 275.6 minutes
+(`runs/top_fifth_pass.rst`), which also built the hand-off views of both levels. The design is **not signed off**:
+
+- `mda_lane`: **SIGNOFF PASS** (setup +0.470 ns, hold +0.002 ns, DRC and LVS clean), and SIGNOFF PASS with `--release`.
+- `mda_top`: **SIGNOFF FAIL**, 27 checks pass (DRC with 0 markers, LVS, clocks, gate-level simulation, crossings,
+  equivalence, antenna, IR, power, hold and removal in every mode and corner). Open: setup -1.591 ns at the slow corner
+  (180 endpoints, TNS -90.7 ns), recovery -0.290 ns on the reset tree (22 endpoints), 15 slew and 17 capacitance misses
+  on the same long nets, and the record. The DRC check failed only because 8581836 still listed a pending DRC row with no
+  marker left under it; the row is removed since. With `--release` the top fails the same four checks.
+- Own checks on the release's final netlists: four-state reset, both latencies, scan shift, clock tree, TopMetal2
+  spacing, IR sum and the idle ratio pass; flat timing fails only the top's setup miss.
+
+Each miss is a row of `signoff/pending`. Later commits change the ECO round (`flow/top/eco.tcl`) and the documents; the
+release's figures below come from 8581836.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.477 ns, hold +0.002 ns (fast), extracted | runs: lane-build-8 (sign-off) |
-| core clock, top | as above | setup -2.128 ns (slow, 347 endpoints), hold +0.050 ns (fast), extracted | runs: top-build-4 after its ECO round (sign-off run top4_eco) |
+| core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | release 1.0 (8581836), lane sign-off |
+| core clock, top | as above | setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast), extracted | release 1.0 (8581836), top sign-off after the ECO round |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
 | lane utilization at RTL freeze | 52% | 51.86% on the fixed outline (1,840.32 x 782.46 um) at the frozen netlist | runs: lane-build-8 |
 | plain channel between lanes | at most 60 um | 56.70 um | `make top-check-floorplan` |
-| top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.43 ns over the top's and lanes' registers at global route; at sign-off, port skew 0.084 ns and register clock slew 144 ps at typical (limit 150) | runs: top-build-4 (variant clone), sign-off run top4_eco |
+| top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.43 ns over the top's and lanes' registers at global route (top-build-4); 0.465 ns in the release's final estimate (3.306 to 3.771 ns); at sign-off, port skew 0.202 ns (`clk`) and 0.204 ns (`axi_clk`) at slow, register clock slew 95 ps at typical (limit 150) | runs: top-build-4 (variant clone); release 1.0 (8581836) |
 | die area | lane at most 1,440,000 um2, top at most 8,283,200 um2 | lane 1,439,977 um2, top 8,283,157 um2 | outlines of lane-build-8 and top-build-3 |
 | lane size | planned 34,000 cells | 27,184 logic cells synthesized (35,439 with buffers and ties) | runs: lane-build-8 |
-| idle standard-cell power | at most 15% of the workload's | 9.58% after DONE, 9.58% armed, 10.38% in a pause (routed netlists of top-build-4 after its ECO round and lane-build-8, 99.4% of pins annotated) | `make idle-ratio`, top-build-4 |
-| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.036% (VDD), 0.038% (VSS); added, 0.111% and 0.114% | runs: lane-build-8, top-build-4 after its ECO round; `make ir-total` |
+| idle standard-cell power | at most 15% of the workload's | 9.55% after DONE, 9.55% armed, 10.35% in a pause (routed netlists of the release, 99.4% of pins annotated) | release 1.0 (8581836), `make idle-ratio` |
+| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.044% (VDD), 0.046% (VSS); added, 0.119% and 0.123% | release 1.0 (8581836); `make ir-total` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
-| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL in slack, electrical, DRC (and record), each listed in `signoff/pending` | runs: lane-build-8, top-build-4 |
+| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in slack, electrical and record, each listed in `signoff/pending`, and in DRC on a stale pending row (0 markers) | release 1.0 (8581836) |
 
 Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 7ff5fb4 (first frozen at 6faf488,
 then changed three times for the reasons that the specification lists under RTL freeze).
@@ -47,42 +54,43 @@ off on the frozen RTL, the review table's tests for DR-1 to DR-8 and R-1 to R-6,
 to CT-6), the integration notes with the lane's measured clock insertion and pin order, the interface's outcomes where
 requests meet (`make collisions`), the measured size by unit, and the hand-off views (`make handoff`).
 
-On the top, closed by top-build-4 (`runs/top_fourth_pass.rst`):
+On the top, closed in release 1.0 (`runs/top_fifth_pass.rst`, with the causes in `runs/top_fourth_pass.rst`):
 
 - Clock tree. `clk` reaches the spine's strips, columns and control area through a trunk of our own, and every clock gate
   is copied into each group of the trunk that holds some of its registers, so no clock net below TopMetal1 crosses a bank.
-  The top's and lanes' registers spread 0.43 ns at global route (3.05 ns with the stock tree), and the sign-off clocks
-  check passes (port skew 0.084 ns, register clock slew 144 ps at typical against 150).
-- Hold in every mode and corner, with recovery and removal, at sign-off and in flat timing of both levels, the lane-to-top
-  update bus included (+0.115 ns at fast, where top-build-1 missed by 0.24 ns).
-- LVS, gate-level simulation from random starts, crossings, equivalence, antenna and IR at sign-off. The rows stop short of
-  the banks' pin edges, which removed the 4,618 DRC markers of top-build-1.
-- Own checks on the final netlists of top-build-4 (after its ECO round) and lane-build-8: four-state reset simulation,
-  both latencies for every lane and bank pair and every reference pair, scan shift through all 21 chains, clock tree
-  (latency, skew and slew at every corner and mode), TopMetal2 spacing, the idle ratio and the IR sum pass. Flat timing passes hold
-  everywhere and fails only the top's setup miss.
+  The top's and lanes' registers spread 0.43 ns at global route in top-build-4 (3.05 ns with the stock tree). The release
+  passes the sign-off clocks check (port skew 0.202 ns on `clk`, register clock slew 95 ps at typical against 150).
+- Hold and removal in every mode and corner at sign-off (+0.037 ns at fast), and hold in flat timing of both levels, the
+  lane-to-top update bus included (+0.159 ns at fast, where top-build-1 missed by 0.24 ns).
+- DRC with 0 markers: the rows stop short of the banks' pin edges (the 4,618 markers of top-build-1) and are cut along
+  their outer edges (the 6 NW.b1 markers of top-build-4), confirmed on top-build-5 (run top5_drc) and in the release.
+- LVS, gate-level simulation from random starts, crossings, equivalence, antenna, IR and power at sign-off.
+- Own checks on the release's final netlists: four-state reset simulation, both latencies for every lane and bank pair
+  and every reference pair, scan shift through all 21 chains, clock tree (latency, skew and slew at every corner and
+  mode), TopMetal2 spacing, the idle ratio and the IR sum pass. Flat timing meets hold everywhere and every lane-edge
+  group, and fails only the top's own setup miss.
 - Detailed routing: with the banks blocked on Metal2 to Metal4 and TopMetal1 given to the global router at the tracks that
-  a wire can use, the top routes clean in 35 minutes at 13 threads.
+  a wire can use, the top routes clean (the release: 0 violations before and after its ECO round).
 
 Open on the top (each sign-off item is a row of `signoff/pending`):
 
-- Setup -2.128 ns at the slow corner (347 endpoints) and 48 slew and 68 capacitance misses, on bank read-select trees and
-  long single-strength nets. The routed nets carry a median 1.44 times the capacitance that the global-route repair was
-  given, and the ECO round, timed with sign-off's extraction, could resize cells but not buffer long nets. The estimates
-  are scaled by 1.44 since 5fbff93: routed with that setting, top-build-5 reads -0.839 ns (TNS -36.5 ns) at sign-off's
-  extraction before its ECO round, against -2.635 ns for top-build-4. Its ECO round and sign-off had not ended.
-- Six NW.b1 markers at the corners of the banks' outer edges. The rows beside those edges are cut since 631d2dd, not yet
-  confirmed on a routed top.
-- Release 1.0: a clean rebuild from an empty build folder (`make signoff`, which now runs the ECO round and signs off its
-  result) was started at 631d2dd and had not ended.
+- Setup -1.591 ns at the slow corner (180 endpoints, TNS -90.7 ns), recovery -0.290 ns (22 endpoints), 15 slew and 17
+  capacitance misses, on bank `update_ready` fanout trees, the reset tree into the banks and other long single-strength
+  nets. The placement estimate reads +0.465 ns on the release's routed top, where sign-off's extraction reads -0.793 ns:
+  wires that climb over a bank or run round it are far longer than a Steiner estimate. The ECO round makes it worse, since
+  the nets it routes again lengthen paths it did not touch. In the release the round also timed changed nets with no
+  wire at all (EST-0027); with that fixed, the same database reads -1.168 ns after the round (run rel_eco_timing), still
+  short of -0.793 before it. Long nets need buffering that knows their route before the detailed route.
+- The record of the top, which needs a passing sign-off.
 
 Weaknesses:
 
 - The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3), which sign-off reads. With the
   kit's newer copy (revision 0.1.4) lane-build-3 read -0.153 ns of setup at the slow corner; the frozen lane was not
   timed with it.
-- The lane's hold at the fast corner passes by 1.7 ps (lane-build-8).
-- The top's register clock slew is 144 ps at the typical corner against the sign-off's 150 ps (top-build-4).
+- The lane's hold at the fast corner passes by 1.6 ps (release 1.0).
+- The top's register clock slew was 144 ps at the typical corner against the sign-off's 150 ps in top-build-4 and 95 ps in
+  the release: the margin depends on the build.
 - Clock gates are copied for trunk groups that hold only one or two of their registers (8 copies drive a single register in
   top-build-4), which costs area and leakage but breaks no limit.
 - A stricter copy of the kit's antenna deck, run on the top's GDS of top-build-1, found two gates inside each lane's SRAM
