@@ -147,6 +147,11 @@ endif
 # Diodes sit at the lanes' input pins and beside every gate on a lane output or a top input,
 # because the lane's abstract shows the router no antenna areas.
 export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+# Setup is repaired at global route to this margin. Release 1.0's global-route stage ended its
+# repair at +0.002 ns and sign-off's extraction of the routed top read -0.793 ns: nets that cross
+# a bank row detour in detailed routing, and the worst of them carried 3.5 to 6 times the
+# placement estimate's capacitance (run record "Top sixth pass").
+export TOP_ROUTE_SETUP_MARGIN ?= 0.8
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/port_net_names.tcl
@@ -154,6 +159,9 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/port_net_names.tcl
 export TOP_ROUTE_SLEW_MARGIN = 40
 export TOP_ROUTE_CAP_MARGIN = 20
 export TOP_RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
+# The ECO round estimates the nets that it changes at this multiple of the flow's wire
+# capacitance (eco.tcl).
+export TOP_ECO_WIRE_CAP_SCALE ?= 1.62
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export EDGE_DIODE_CELL = sg13g2_antennanp
 export EDGE_DIODE_BLOCKS = mda_lane

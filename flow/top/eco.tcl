@@ -21,6 +21,12 @@ proc eco_report {label} {
 # A net that the repair changes loses its extracted parasitics and is estimated again. With no
 # estimate in force the resizer fell back to wire-load models (EST-0027), that is to no wire at
 # all: the ECO round of the release run read +0.013 ns after its repair, and sign-off -1.591 ns.
+# With the placement estimate at the flow's wire capacitance the round of run rel_eco read
+# +0.007 ns after its repair and -1.168 ns once routed and extracted: on release 1.0's routed top
+# the 207 nets over 20 fF on paths within 0.3 ns of failing had a median of 1.62 times the
+# estimate's capacitance in extraction. The round estimates changed nets with that factor on top.
+set ::env(TOP_WIRE_CAP_FACTOR) [expr {$::env(TOP_WIRE_CAP_FACTOR) * $::env(TOP_ECO_WIRE_CAP_SCALE)}]
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 foreach {corner file} [list slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef] {
   if {![file isfile $file]} { utl::error FLW 990 "missing parasitics $file" }
@@ -129,3 +135,18 @@ check_placement -verbose
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# The round's outcome at the slow corner, extracted as sign-off extracts (the kit's rules, the
+# kit's cut resistances, capacitance scaled by 1.12): on release 1.0's routed top this read
+# -0.793 ns, TNS -25.508 ns, as sign-off's extraction did. For the log only; sign-off judges.
+foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_slow.spef
+puts "ECO after route, extracted at slow"
+report_worst_slack -max -digits 3
+report_tns -digits 3

@@ -10,12 +10,16 @@ estimate_parasitics -global_routing
 log_cmd repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_CAP_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
+# With the setup margin the repairs add enough cells that the incremental routes can end with
+# overflow (variant margin: GRT-0116 after the first one), so the guides come from a full route
+# once the repairs are done, which must end without overflow.
+log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_repair.log
