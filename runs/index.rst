@@ -326,3 +326,36 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0 (router)
      - --
      - top_fifth_pass.rst
+   * - release top, pair logic moved into its strips (variant pairs)
+     - mda_top
+     - after 1adb044 (not kept), from the release's floorplan
+     - global route, stopped at its 40th extra iteration
+     - --
+     - --
+     - --
+     - 3,718
+     - --
+     - --
+     - top_sixth_pass.rst
+   * - release top, ECO round with changed nets at 1.62x (variant rel_eco2)
+     - mda_top
+     - b7f0bec eco.tcl, on the release's routed top
+     - ECO round and sign-off's timing checks (run rel_eco2_timing)
+     - -0.688
+     - -22.6
+     - +0.048
+     - 0
+     - 0 (router)
+     - --
+     - top_sixth_pass.rst
+   * - top, setup margin at global route (variant margin)
+     - mda_top
+     - b7f0bec, from the release's tree
+     - detailed route; sign-off before an ECO round (run margin_full, no GDS)
+     - -0.048
+     - -0.108
+     - -0.104 (removal, shift)
+     - 0
+     - 0 (router)
+     - 649,876
+     - top_sixth_pass.rst
