@@ -19,15 +19,23 @@ Release 1.0 is commit 8581836: `make signoff` from a fresh clone with an empty b
 - Own checks on the release's final netlists: four-state reset, both latencies, scan shift, clock tree, TopMetal2
   spacing, IR sum and the idle ratio pass; flat timing fails only the top's setup miss.
 
-Each miss is a row of `signoff/pending`. Later commits change the ECO round (`flow/top/eco.tcl`) and the documents; the
-release's figures below come from 8581836.
+Each miss is a row of `signoff/pending`. The release's figures below come from 8581836.
+
+Since the release (`runs/top_sixth_pass.rst`): the top's global-route stage repairs setup to a margin of 0.8 ns, the
+distance between the release's global-route estimate and its extraction, and the ECO round estimates the nets it
+changes at 1.62 times the flow's wire capacitance, the median that extraction gave the worst paths' nets. Built from
+the release's clock tree with these changes (flow variant `margin`, b7f0bec; not a release run), the routed top reads
+setup -0.048 ns at the slow corner before its ECO round (3 endpoints, TNS -0.108 ns; the release: -0.793 ns), with
+recovery met (+2.543 ns) (run margin_full).
+Its ECO round (variant `margin_eco`) had not finished its detailed route when this was written (147 violations at its
+12th iteration), so that top has no sign-off yet; DRC and LVS have not run on either variant.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | release 1.0 (8581836), lane sign-off |
-| core clock, top | as above | setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast), extracted | release 1.0 (8581836), top sign-off after the ECO round |
+| core clock, top | as above | setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast), extracted; since then setup -0.048 ns (slow, 3 endpoints), recovery +2.543 ns, before an ECO round (removal -0.104 ns in shift) | release 1.0 (8581836), top sign-off after the ECO round; variant margin (b7f0bec), run margin_full |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
@@ -74,13 +82,17 @@ On the top, closed in release 1.0 (`runs/top_fifth_pass.rst`, with the causes in
 
 Open on the top (each sign-off item is a row of `signoff/pending`):
 
-- Setup -1.591 ns at the slow corner (180 endpoints, TNS -90.7 ns), recovery -0.290 ns (22 endpoints), 15 slew and 17
-  capacitance misses, on bank `update_ready` fanout trees, the reset tree into the banks and other long single-strength
-  nets. The placement estimate reads +0.465 ns on the release's routed top, where sign-off's extraction reads -0.793 ns:
-  wires that climb over a bank or run round it are far longer than a Steiner estimate. The ECO round makes it worse, since
-  the nets it routes again lengthen paths it did not touch. In the release the round also timed changed nets with no
-  wire at all (EST-0027); with that fixed, the same database reads -1.168 ns after the round (run rel_eco_timing), still
-  short of -0.793 before it. Long nets need buffering that knows their route before the detailed route.
+- Setup: -1.591 ns at the slow corner in release 1.0 (180 endpoints, TNS -90.7 ns), with recovery -0.290 ns (22
+  endpoints), 15 slew and 17 capacitance misses, on bank `update_ready` fanout trees, the reset tree into the banks and
+  other long single-strength nets. The release's global-route estimate read +0.002 ns where sign-off's extraction of the
+  routed top read -0.793 ns: the nets that cross a bank row detour round it once routed, and the worst carried 3.5 to 6
+  times the estimate's wire capacitance (`scripts/estimate_vs_extraction.tcl`). The global placer also put pair 0's
+  sum logic in pair 1's rows (18% within its own, `scripts/pair_cones.tcl`). Three attempts since the release
+  (`runs/top_sixth_pass.rst`): moving each pair's logic into its strip overflowed global routing (not kept); the setup
+  margin at global route took the routed top to -0.048 ns before its ECO round, with recovery met (variant `margin`,
+  run margin_full); the ECO round's scaled estimate took the release's routed top from -0.793 ns to -0.688 ns (run
+  rel_eco2_timing) instead of to -1.168 ns. The margin variant's ECO round, which
+  should fix its removal miss in shift (-0.104 ns) and its 18 slew and 25 capacitance misses, has not finished.
 - The record of the top, which needs a passing sign-off.
 
 Weaknesses:
