@@ -113,3 +113,14 @@ With the scaled estimate the round no longer makes the top worse than before it,
 agrees with sign-off's to the picosecond. Its estimate after the repair is still 0.69 ns better than the route gives: a
 median factor does not reach the few nets that detour round a bank. Its detailed route took 100 minutes at 6 threads
 beside the other runs. A full sign-off of ``rel_eco2`` was started and stopped in its DRC, for the build below.
+
+ECO round of the margin variant (variant ``margin_eco``)
+--------------------------------------------------------
+
+The ECO round of b7f0bec on variant ``margin``, timed with an extraction made in the session as sign-off makes it (the
+release's build showed the two equal), at 8 threads: before its repair setup -0.048 ns, hold +0.028 ns; after its
+repair, on its own estimate, +0.007 ns and +0.050 ns; 317 instances new, resized or moved and 740 nets routed again. Its
+detailed route started with 19,338 violations, stood at 147 after 11 iterations and 36 after 13, where one tile kept a
+single thread busy for over ten minutes, and reached 0 at about 15:36 (105 minutes, beside the other runs); its first
+antenna repair then started another detailed route. The session ended before that route, the finish stage and the
+round's own extraction were done, so this round has no figure and no sign-off.
