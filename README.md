@@ -27,8 +27,9 @@ changes at 1.62 times the flow's wire capacitance, the median that extraction ga
 the release's clock tree with these changes (flow variant `margin`, b7f0bec; not a release run), the routed top reads
 setup -0.048 ns at the slow corner before its ECO round (3 endpoints, TNS -0.108 ns; the release: -0.793 ns), with
 recovery met (+2.543 ns) (run margin_full).
-Its ECO round (variant `margin_eco`) had not finished its detailed route when this was written (147 violations at its
-12th iteration), so that top has no sign-off yet; DRC and LVS have not run on either variant.
+Its ECO round (variant `margin_eco`) did not finish in the session (its detailed route reached 0 violations after 105
+minutes and its antenna repair's route was still running), so that top has no sign-off yet; DRC and LVS have not run on
+either variant.
 
 ## Targets and measured results
 
