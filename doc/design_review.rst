@@ -7,7 +7,8 @@ found the cases R-1 to R-5, and R-6 came from the first sign-off run of the rout
 floorplan (the specification, section Top clock tree) changed the clocking plan and was reviewed in the same way before its
 first trial, which gave CT-1 to CT-3. Its second form, in which registers stay where they are placed and each clock gate is
 copied into every group of the trunk that holds some of its registers, was reviewed after its trial at global route and
-before detailed routing, which gave CT-4 to CT-6. The last column names the test or run that covers each row, and the outcome column is kept true as
+before detailed routing, which gave CT-4 to CT-6. The clean rebuild at 0f8d480 showed CT-7, and the new driver
+of ``axi_clk``'s root was reviewed in the same way after its first trial at global route, which gave CT-8 and CT-9. The last column names the test or run that covers each row, and the outcome column is kept true as
 tests land.
 
 .. list-table::
@@ -198,3 +199,28 @@ tests land.
      - Records and tables brought to the run with gate copies.
      - ``runs/top_fourth_pass.rst``
      - fixed
+   * - CT-7
+     - The last delay cell at ``axi_clk``'s root drove the tree's root buffers itself. In the clean rebuild at 0f8d480 that
+       net was globally routed 1,102 um (about 500 um between its pins), the cell's output slewed 1.42 ns and took 1.59 ns,
+       ``axi_clk``'s registers came 0.85 ns behind ``clk``'s at global route (4.449 against 3.595 ns, slow) and hold from
+       ``u_core_ctrl.ack_data`` into ``u_axi_regs.s_axi_rdata`` missed by 0.346 ns.
+     - serious
+     - One ``sg13g2_buf_16`` beside the port drives the roots, and the delay cells stand between the port and it.
+     - clock report at global route of the tree rebuilt from the same placement (variants axifix, axifix2)
+     - fixed: 3.814 against 3.593 ns at global route (axifix2), hold at global route +0.00 ns
+   * - CT-8
+     - The balancing loop measured before the clock fanout split and stopped within half a delay cell (0.30 ns), so the tree
+       stage's clock report read ``axi_clk`` 0.338 ns behind ``clk`` where the loop had read 0.262 ns.
+     - minor
+     - The loop runs after the fanout split, adds delay cells while a whole one fits and trims the rest with ``sg13g2_buf_2``
+       of about 0.1 ns.
+     - clock report after the tree (variant axifix2)
+     - fixed: 3.517 against 3.435 ns at the slow corner after the tree (axifix2)
+   * - CT-9
+     - The loop added its first delay cell without checking that one fits and had no limit on the count. With a gap of
+       0.20 ns it would have ended 0.39 ns the other way.
+     - minor
+     - Delay cells go in only while a whole one fits, buffers trim to within half a step, and the flow stops (FLW-0969)
+       past 20 cells.
+     - none: the case needs another tree, and each run's log shows the steps (FLW-0965)
+     - guarded

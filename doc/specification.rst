@@ -333,8 +333,11 @@ area below the banks.
   up the column, to one ``sg13g2_buf_16`` a side between its two lanes' pins.
 - The lanes' registers are clocked their view's clock-tree-path delay (2.4 to 2.6 ns at the slow corner) after their pins,
   more than the top's tree takes. A chain of buffers between the port buffer and the trunk's root, behind the lanes'
-  branches, brings the mean of the top's ``clk`` registers level with the mean of the lanes' registers. ``axi_clk``'s tree
-  gets delay cells at its root until its registers' mean is level with ``clk``'s.
+  branches, brings the mean of the top's ``clk`` registers level with the mean of the lanes' registers.
+- ``axi_clk`` enters beside ``clk`` and goes through one ``sg13g2_buf_16`` beside its port, which drives the roots of its
+  tree. Delay cells between the port and that buffer (about 0.59 ns each at the slow corner, then ``sg13g2_buf_2`` of about
+  0.1 ns) bring the mean of its registers level with ``clk``'s. The delay cells drive only each other, since a delay cell
+  driving the roots' net slewed 1.4 ns once that net was routed.
 - Each bank's clock pin joins the nearest leaf net of its own gate's subtree or of one of the gate's copies.
 
 An earlier form of this plan moved each unit's registers after global placement into the region that its pins face. It

@@ -122,6 +122,11 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export TOP_LANE_CLOCK_BUFFER = sg13g2_buf_16
 export TOP_LANE_CLOCK_PITCH = 300.0
 export TOP_AXI_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export TOP_AXI_CLOCK_DRIVE_CELL = sg13g2_buf_16
+export TOP_AXI_CLOCK_DELAY_STEP = 0.59
+export TOP_AXI_CLOCK_TRIM_CELL = sg13g2_buf_2
+export TOP_AXI_CLOCK_TRIM_STEP = 0.10
+export TOP_AXI_CLOCK_DELAY_MAX = 20
 # With TOP_CLOCK_TRUNK = 1 the clk port drives a trunk of our own up the columns beside the banks,
 # with one tap a column segment and strip half, and the tree builder builds the subtrees under
 # the taps (clock_trunk.tcl).
