@@ -167,6 +167,9 @@ export TOP_RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
 # The ECO round estimates the nets that it changes at this multiple of the flow's wire
 # capacitance (eco.tcl).
 export TOP_ECO_WIRE_CAP_SCALE ?= 1.62
+export TOP_ECO_SLEW_MARGIN ?= 10
+export TOP_ECO_CAP_MARGIN ?= 10
+export TOP_ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export EDGE_DIODE_CELL = sg13g2_antennanp
 export EDGE_DIODE_BLOCKS = mda_lane

@@ -18,6 +18,44 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
+# Snapshot of every instance's place and master, and of every net's pins
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach it [$net getITerms] {
+    if {[[[$it getInst] getMaster] getName] eq $::env(EDGE_DIODE_CELL)} continue
+    lappend pins "[[$it getInst] getName]/[[$it getMTerm] getName]"
+  }
+  foreach bt [$net getBTerms] { lappend pins [$bt getName] }
+  return [lsort $pins]
+}
+remove_fillers
+set before_inst [dict create]
+foreach inst [$block getInsts] {
+  dict set before_inst [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set before_net [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_net [$net getName] [net_pins $net]
+}
+
+# The resizer counts antenna diodes as fanout, and sign-off does not: the round of run margin_eco
+# split 18 nets that sign-off had passed, and one of its new buffers drove 299 fF once routed.
+# The diodes are off their nets from before the parasitics are read until the nets are routed
+# globally.
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(EDGE_DIODE_CELL)} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend diodes $iterm [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 995 "[expr {[llength $diodes] / 2}] antenna diodes taken off their nets for the repair"
+
 # A net that the repair changes loses its extracted parasitics and is estimated again. With no
 # estimate in force the resizer fell back to wire-load models (EST-0027), that is to no wire at
 # all: the ECO round of the release run read +0.013 ns after its repair, and sign-off -1.591 ns.
@@ -34,29 +72,15 @@ foreach {corner file} [list slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast 
 }
 eco_report "before"
 
-# Snapshot of every instance's place and master, and of every net's pins
-set block [ord::get_db_block]
-proc net_pins {net} {
-  set pins {}
-  foreach it [$net getITerms] { lappend pins "[[$it getInst] getName]/[[$it getMTerm] getName]" }
-  foreach bt [$net getBTerms] { lappend pins [$bt getName] }
-  return [lsort $pins]
-}
-remove_fillers
-set before_inst [dict create]
-foreach inst [$block getInsts] {
-  dict set before_inst [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set before_net [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_net [$net getName] [net_pins $net]
-}
-
 global_route -start_incremental
 source $::env(TOP_DIR)/clock_fanout.tcl
-log_cmd repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_CAP_MARGIN) -verbose
-repair_timing_helper -setup
+# Every net that the round changes is routed again, and rerouted nets came out longer than their
+# estimate: with the global-route stage's margins and free buffering the round of run margin_eco
+# changed 317 instances, routed 740 nets again and took setup from -0.048 to -0.455 ns. Untouched
+# nets carry sign-off's own parasitics here, so the margins are small, and setup is repaired by
+# sizing and pin swaps alone.
+log_cmd repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN) -verbose
+repair_timing_helper -setup {*}$::env(TOP_ECO_SETUP_ARGS)
 repair_timing_helper -hold
 eco_report "after repair"
 
@@ -115,11 +139,32 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 991 "[dict size $moved] instances new, resized or moved; wires of $rerouted nets taken off"
+
+# Diodes of the nets routed again rejoin them while the global router still follows the database,
+# so that their new guides reach the diodes. The rest rejoin their nets once it is done, so that
+# those nets keep their routes. Removing diodes here left the antenna repair with a dangling
+# instance (a crash in its diode placement).
+set later {}
+set rejoined 0
+foreach {iterm name} $diodes {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 997 "net $name of an antenna diode is gone" }
+  if {[$net getWire] ne "NULL"} {
+    lappend later $iterm $net
+  } else {
+    $iterm connect $net
+    incr rejoined
+  }
+}
 global_route -end_incremental
+foreach {iterm net} $later { $iterm connect $net }
+utl::info FLW 996 "antenna diodes back on their nets: [expr {[llength $later] / 2}] with their routes, $rejoined routed again"
+
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1]
 if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} { lappend route_args -or_seed $::env(OR_SEED) }
 log_cmd detailed_route {*}$route_args
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
