@@ -359,3 +359,69 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0 (router)
      - 649,876
      - top_sixth_pass.rst
+   * - top, ECO round of b7f0bec on variant margin (variant margin_eco)
+     - mda_top
+     - b7f0bec eco.tcl, on variant margin
+     - ECO round to GDS; sign-off's timing checks (run margin_eco_timing)
+     - -0.455
+     - -2.681
+     - +0.043
+     - 0
+     - 0 (router)
+     - --
+     - top_seventh_pass.rst
+   * - clean rebuild (make signoff from a fresh clone, stopped before the ECO round)
+     - mda_top
+     - 0f8d480
+     - detailed route; sign-off's timing checks (run head_base_timing)
+     - -0.434
+     - -1.058
+     - -0.225 (slow), -0.095 (fast)
+     - 0
+     - 0 (router)
+     - --
+     - top_seventh_pass.rst
+   * - tree and global route again from the clean rebuild's placement, axi_clk drive buffer (variant axifix)
+     - mda_top
+     - 6099b2f's first form (not kept)
+     - global route
+     - -0.08 (estimate)
+     - --
+     - -0.00 (estimate)
+     - 0
+     - --
+     - --
+     - top_seventh_pass.rst
+   * - as above, balancing after the fanout split and trimmed (variant axifix2)
+     - mda_top
+     - 6099b2f
+     - global route
+     - -0.04 (estimate)
+     - --
+     - +0.00 (estimate)
+     - 0
+     - --
+     - --
+     - top_seventh_pass.rst
+   * - top, smaller ECO round on variant margin (variant margin_eco2)
+     - mda_top
+     - c08fa4e eco.tcl, on variant margin
+     - full sign-off (run margin_eco2_full): 29 checks pass, electrical and record open
+     - +0.138
+     - 0
+     - +0.047
+     - 0
+     - 0 markers
+     - 651,450
+     - top_seventh_pass.rst
+   * - second round on variant margin_eco2 (variant margin_eco3)
+     - mda_top
+     - c08fa4e eco.tcl with the reset-delay guard, on margin_eco2
+     - ECO round to GDS; sign-off's timing checks (run margin_eco3_timing)
+     - +0.138
+     - 0
+     - +0.047
+     - 0
+     - 0 (router)
+     - --
+     - top_seventh_pass.rst

@@ -80,6 +80,7 @@ source $::env(TOP_DIR)/clock_fanout.tcl
 # nets carry sign-off's own parasitics here, so the margins are small, and setup is repaired by
 # sizing and pin swaps alone.
 log_cmd repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN) -verbose
+source $::env(TOP_DIR)/size_over_limit.tcl
 repair_timing_helper -setup {*}$::env(TOP_ECO_SETUP_ARGS)
 repair_timing_helper -hold
 eco_report "after repair"
@@ -91,6 +92,7 @@ eco_report "after repair"
 # cell, about 0.23 ns at the fast corner, goes ahead of the synchronizers' reset pins. In the
 # functional mode the reset ports are bounded by a maximum delay of a period.
 foreach synchronizer {u_core_reset u_axi_reset} {
+  if {[llength [get_cells -quiet ${synchronizer}_removal_delay*]]} continue
   set loads [get_pins -of_objects [get_cells $synchronizer.stages*] -filter "name == RESET_B"]
   if {![llength $loads]} { utl::error FLW 994 "no reset pins found in $synchronizer" }
   set net [get_nets -of_objects [lindex $loads 0]]

@@ -21,22 +21,24 @@ Release 1.0 is commit 8581836: `make signoff` from a fresh clone with an empty b
 
 Each miss is a row of `signoff/pending`. The release's figures below come from 8581836.
 
-Since the release (`runs/top_sixth_pass.rst`): the top's global-route stage repairs setup to a margin of 0.8 ns, the
-distance between the release's global-route estimate and its extraction, and the ECO round estimates the nets it
-changes at 1.62 times the flow's wire capacitance, the median that extraction gave the worst paths' nets. Built from
-the release's clock tree with these changes (flow variant `margin`, b7f0bec; not a release run), the routed top reads
-setup -0.048 ns at the slow corner before its ECO round (3 endpoints, TNS -0.108 ns; the release: -0.793 ns), with
-recovery met (+2.543 ns) (run margin_full).
-Its ECO round (variant `margin_eco`) did not finish in the session (its detailed route reached 0 violations after 105
-minutes and its antenna repair's route was still running), so that top has no sign-off yet; DRC and LVS have not run on
-either variant.
+Since the release (`runs/top_sixth_pass.rst`, `runs/top_seventh_pass.rst`): the top's global-route stage repairs setup
+to a margin of 0.8 ns, the distance between the release's global-route estimate and its extraction, and the ECO round
+changes only what sign-off's own parasitics show over a limit. It keeps the antenna diodes out of the resizer's fanout
+count, repairs setup by sizing and pin swaps alone, and sizes up drivers that stay over their limits. Built from the
+release's clock tree (flow variant `margin`, b7f0bec) and finished by one such round (variant `margin_eco2`, c08fa4e;
+not a release run), the top passes every sign-off check but electrical and the record (run margin_eco2_full): setup
++0.138 ns at slow, hold +0.047 ns at fast, DRC with 0 markers, LVS clean. Electrical leaves 3 pins over the slew limit
+and 8 over the capacitance limit at slow. Flat timing of both levels and every own check pass on its netlist.
+A second round (variant `margin_eco3`) left 6 capacitance pins and no slew pin (run margin_eco3_timing).
+A clean rebuild at 0f8d480 was stopped before its ECO round. Its routed top showed a hold miss from `clk` into the
+register port (-0.225 ns), caused by the driver of `axi_clk`'s root, which is fixed since (design review CT-7).
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | release 1.0 (8581836), lane sign-off |
-| core clock, top | as above | setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast), extracted; since then setup -0.048 ns (slow, 3 endpoints), recovery +2.543 ns, before an ECO round (removal -0.104 ns in shift) | release 1.0 (8581836), top sign-off after the ECO round; variant margin (b7f0bec), run margin_full |
+| core clock, top | as above | release: setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast); since then setup +0.138 ns (slow), hold +0.047 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes setup +0.138 ns, hold +0.002 ns | release 1.0 (8581836), top sign-off after the ECO round; variant margin_eco2 (b7f0bec, ECO round of c08fa4e), runs margin_eco2_full and its own checks |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
@@ -49,7 +51,7 @@ either variant.
 | static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.044% (VDD), 0.046% (VSS); added, 0.119% and 0.123% | release 1.0 (8581836); `make ir-total` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
-| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in slack, electrical and record, each listed in `signoff/pending`, and in DRC on a stale pending row (0 markers) | release 1.0 (8581836) |
+| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in the release (slack, electrical, record, and DRC on a stale pending row); variant margin_eco2: 29 checks pass, electrical (3 slew, 8 capacitance pins at slow) and record open | release 1.0 (8581836); run margin_eco2_full |
 
 Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 7ff5fb4 (first frozen at 6faf488,
 then changed three times for the reasons that the specification lists under RTL freeze).
@@ -83,17 +85,16 @@ On the top, closed in release 1.0 (`runs/top_fifth_pass.rst`, with the causes in
 
 Open on the top (each sign-off item is a row of `signoff/pending`):
 
-- Setup: -1.591 ns at the slow corner in release 1.0 (180 endpoints, TNS -90.7 ns), with recovery -0.290 ns (22
-  endpoints), 15 slew and 17 capacitance misses, on bank `update_ready` fanout trees, the reset tree into the banks and
-  other long single-strength nets. The release's global-route estimate read +0.002 ns where sign-off's extraction of the
-  routed top read -0.793 ns: the nets that cross a bank row detour round it once routed, and the worst carried 3.5 to 6
-  times the estimate's wire capacitance (`scripts/estimate_vs_extraction.tcl`). The global placer also put pair 0's
-  sum logic in pair 1's rows (18% within its own, `scripts/pair_cones.tcl`). Three attempts since the release
-  (`runs/top_sixth_pass.rst`): moving each pair's logic into its strip overflowed global routing (not kept); the setup
-  margin at global route took the routed top to -0.048 ns before its ECO round, with recovery met (variant `margin`,
-  run margin_full); the ECO round's scaled estimate took the release's routed top from -0.793 ns to -0.688 ns (run
-  rel_eco2_timing) instead of to -1.168 ns. The margin variant's ECO round, which
-  should fix its removal miss in shift (-0.104 ns) and its 18 slew and 25 capacitance misses, has not finished.
+- Setup and recovery: closed on variant margin_eco2 (setup +0.138 ns, run margin_eco2_full), open in release 1.0
+  (-1.591 ns). The causes, read on the release's routed top: nets that cross a bank row detour round it once routed
+  (up to 6 times the estimate's wire capacitance, `scripts/estimate_vs_extraction.tcl`), pair 0's sum logic sat in pair
+  1's rows (`scripts/pair_cones.tcl`), and the ECO round made the top worse by rerouting hundreds of nets. The fixes are
+  a setup margin of 0.8 ns at global route and an ECO round that changes only what sign-off's parasitics show (69
+  instances and 87 nets in margin_eco2, against 317 and 740 before). Both run in `make signoff`, which has not yet
+  been run from a clean checkout with them.
+- Electrical: 3 slew and 8 capacitance pins at slow on margin_eco2, 6 capacitance pins after a second round. The
+  resizer leaves a long net over its limit when its own estimate of the buffered net is within it; the round now sizes
+  such drivers up (`flow/top/size_over_limit.tcl`).
 - The record of the top, which needs a passing sign-off.
 
 Weaknesses:
