@@ -170,6 +170,7 @@ export TOP_ECO_WIRE_CAP_SCALE ?= 1.62
 export TOP_ECO_SLEW_MARGIN ?= 10
 export TOP_ECO_CAP_MARGIN ?= 10
 export TOP_ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning
+export TOP_ECO_LIMIT_BUFFER = sg13g2_buf_8
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export EDGE_DIODE_CELL = sg13g2_antennanp
 export EDGE_DIODE_BLOCKS = mda_lane
