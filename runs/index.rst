@@ -425,3 +425,14 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0 (router)
      - --
      - top_seventh_pass.rst
+   * - third round with drivers sized for their limits (variant margin_eco4)
+     - mda_top
+     - 57819d3 eco.tcl, on margin_eco3
+     - ECO round to GDS; sign-off's timing checks (run margin_eco4_timing)
+     - +0.154
+     - 0
+     - +0.047
+     - 0
+     - 0 (router)
+     - --
+     - top_seventh_pass.rst

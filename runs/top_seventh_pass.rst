@@ -99,7 +99,8 @@ The own checks on its final netlist with the release's lane (``make fourstate-ne
 flat timing passes in both modes at both corners (setup +0.138 ns, hold +0.002 ns inside a lane, update bus +0.199 ns at
 fast, every loaded driver annotated, 789 drivers with no load), four-state reset simulation (6,970 cycles), both
 latencies, clock tree (``axi_clk`` registers 3.767 ns and ``clk`` registers 3.549 ns mean at slow), TopMetal2 spacing
-and the idle ratio (9.55%, 9.55%, 10.35%) pass.
+the idle ratio (9.55%, 9.55%, 10.35%), scan shift through all 21 chains and the IR sum (0.117% on VDD, 0.115% on VSS
+over both levels) pass.
 
 A second round on that top
 --------------------------
@@ -113,3 +114,30 @@ the resizer's own estimate of the net after buffering is within the limit, so it
 The round therefore sizes up, within its family, every driver still over its limit on sign-off's parasitics, and puts a
 buffer beside a driver with no larger size (``flow/top/size_over_limit.tcl``). On ``margin_eco3`` in a trial session it
 sized up 4 drivers and buffered 2 (``sg13g2_nor2_2``), and left no pin over a limit.
+
+A third round with that step (variant ``margin_eco4``, 57819d3, on ``margin_eco3`` with that run's parasitics) sized up
+4 drivers, buffered 2 and routed 18 nets again. Its own extraction read +0.154 ns. Sign-off's timing checks (run
+margin_eco4_timing): setup +0.154 ns, hold +0.047 ns, slack and clocks pass, no pin over the slew limit, and one over the
+capacitance limit at slow (``u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.read_data[28]``, 306 fF against 300),
+a register that was not over before the round. DRC, LVS and the other checks have not run on ``margin_eco3`` or
+``margin_eco4``.
+
+==============================  ===========  ===========  ===========  ===========  ===========
+slow corner, sign-off           margin       margin_eco   margin_eco2  margin_eco3  margin_eco4
+==============================  ===========  ===========  ===========  ===========  ===========
+setup (ns)                      -0.048       -0.455       +0.138       +0.138       +0.154
+endpoints missing setup         3            13           0            0            0
+hold at fast (ns)               +0.028       +0.043       +0.047       +0.047       +0.047
+pins over slew / capacitance    18 / 25      1 / 3        3 / 8        0 / 6        0 / 1
+instances changed by the round  --           317          69           5            6
+nets routed again               --           740          87           10           18
+==============================  ===========  ===========  ===========  ===========  ===========
+
+What is open
+------------
+
+- One pin over the capacitance limit on ``margin_eco4``, and no full sign-off of it. The next round would size that
+  register up. Each round sees its changed nets on an estimate, so a round can still push an untouched limit over.
+- ``make signoff`` from a clean checkout with the new ECO round and ``axi_clk`` root has not run. The clean rebuild at
+  0f8d480 is a different sample of the top, and its routed top read -0.434 ns before its round.
+- The record of the top.

@@ -29,7 +29,9 @@ release's clock tree (flow variant `margin`, b7f0bec) and finished by one such r
 not a release run), the top passes every sign-off check but electrical and the record (run margin_eco2_full): setup
 +0.138 ns at slow, hold +0.047 ns at fast, DRC with 0 markers, LVS clean. Electrical leaves 3 pins over the slew limit
 and 8 over the capacitance limit at slow. Flat timing of both levels and every own check pass on its netlist.
-A second round (variant `margin_eco3`) left 6 capacitance pins and no slew pin (run margin_eco3_timing).
+Two more rounds, the second of which sizes up drivers left over their limits (variants `margin_eco3` and
+`margin_eco4`, 57819d3), leave one pin over the capacitance limit (306 fF against 300) with setup +0.154 ns and hold
++0.047 ns (run margin_eco4_timing); DRC and LVS have not run on them.
 A clean rebuild at 0f8d480 was stopped before its ECO round. Its routed top showed a hold miss from `clk` into the
 register port (-0.225 ns), caused by the driver of `axi_clk`'s root, which is fixed since (design review CT-7).
 
@@ -92,13 +94,19 @@ Open on the top (each sign-off item is a row of `signoff/pending`):
   a setup margin of 0.8 ns at global route and an ECO round that changes only what sign-off's parasitics show (69
   instances and 87 nets in margin_eco2, against 317 and 740 before). Both run in `make signoff`, which has not yet
   been run from a clean checkout with them.
-- Electrical: 3 slew and 8 capacitance pins at slow on margin_eco2, 6 capacitance pins after a second round. The
-  resizer leaves a long net over its limit when its own estimate of the buffered net is within it; the round now sizes
-  such drivers up (`flow/top/size_over_limit.tcl`).
+- Electrical: 3 slew and 8 capacitance pins at slow on margin_eco2, 6 capacitance pins after a second round, and one
+  (a bank's `read_data[28]` register, 306 fF against 300) after a third (run margin_eco4_timing). The resizer leaves a
+  long net over its limit when its own estimate of the buffered net is within it, and the round now sizes such drivers
+  up (`flow/top/size_over_limit.tcl`). Each round sees the nets it changes on an estimate, so it can still push an
+  untouched limit over.
 - The record of the top, which needs a passing sign-off.
 
 Weaknesses:
 
+- The top that meets timing (variant margin_eco2) was built from the release's clock tree. A clean rebuild is a new
+  sample, since the lane's routed database and its timing views differ between builds in the last digit, and the
+  clean rebuild at 0f8d480 read setup -0.434 ns before its ECO round. The ECO round now in `make signoff` has only run
+  on variant margin and its successors.
 - The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3), which sign-off reads. With the
   kit's newer copy (revision 0.1.4) lane-build-3 read -0.153 ns of setup at the slow corner; the frozen lane was not
   timed with it.
