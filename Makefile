@@ -60,18 +60,31 @@ latency-netlist:
 	$(PYTHON) scripts/check_latency.py --rtl $(RTL_FILES) --netlist $(CHECK_TOP_NETLIST) --work build/latency_netlist
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks. The
-# lane's sign-off runs beside the top's build, which needs only the lane's views. Every step runs,
-# and the target fails if any of them failed.
-SIGNOFF_CHECKS = fourstate-netlist latency-netlist flat-timing scan-shift clock-tree tm2-spacing ir-total idle-ratio
+# lane's sign-off runs beside the top's build, which needs only the lane's views. The own checks
+# that read only the netlists and the GDS run beside the top's sign-off, and those that read its
+# parasitics or report after it; each writes build/signoff/own_<check>.log. Every step runs, and
+# the target fails if any of them failed.
+SIGNOFF_NETLIST_CHECKS = fourstate-netlist latency-netlist scan-shift tm2-spacing idle-ratio
+SIGNOFF_REPORT_CHECKS = flat-timing clock-tree ir-total
+SIGNOFF_CHECKS = $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_REPORT_CHECKS)
 signoff: lane-final lane-views
 	mkdir -p build/signoff
 	status=0; \
+	own() { $(MAKE) --no-print-directory $$1 > build/signoff/own_$$1.log 2>&1; echo $$? > build/signoff/own_$$1.rc; }; \
+	rm -f build/signoff/own_*.rc; \
 	signoff run signoff/mda_lane.toml --out build/signoff/mda_lane_full > build/signoff/mda_lane_full.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory top-closed || status=1; \
 	wait $$lane || status=1; \
 	tail -45 build/signoff/mda_lane_full.log; \
+	for check in $(SIGNOFF_NETLIST_CHECKS); do own $$check & done; \
 	signoff run signoff/mda_top.toml --out build/signoff/mda_top_full || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(SIGNOFF_REPORT_CHECKS); do own $$check & done; \
+	wait; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== own check $$check (build/signoff/own_$$check.log)"; tail -25 build/signoff/own_$$check.log; \
+	  if [ "$$(cat build/signoff/own_$$check.rc 2>/dev/null)" = 0 ]; then echo "== $$check: exit 0"; \
+	  else echo "== $$check: FAILED"; status=1; fi; \
+	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

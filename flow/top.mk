@@ -145,9 +145,21 @@ top-eco:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-finish do-gds
 	$(call TOP_CLOCK_REPORT,final,6_final,$(TOP_ECO_VARIANT))
 
+# The closed top takes TOP_ECO_ROUNDS rounds, each timed with sign-off's extraction of the round
+# before it, and the last is variant eco. A round sees the nets that it changes on an estimate only:
+# on variant margin one round left 3 slew and 8 capacitance pins over their limits (run
+# margin_eco2_full), a second 0 and 6 (run margin_eco3_timing), a third 0 and 1 (run
+# margin_eco4_timing).
+TOP_ECO_ROUNDS ?= 3
 top-closed: top-final
-	signoff run $(TOP_ROOT)/signoff/mda_top.toml -D variant=$(TOP_ECO_SOURCE) --only parasitics --out $(TOP_ECO_EXTRACTION)
-	$(MAKE) --no-print-directory top-eco
+	@test $(TOP_ECO_ROUNDS) -ge 1 || { echo "TOP_ECO_ROUNDS must be at least 1"; exit 1; }
+	from=base; for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  variant=eco_round$$round; [ $$round = $(TOP_ECO_ROUNDS) ] && variant=eco; \
+	  signoff run $(TOP_ROOT)/signoff/mda_top.toml -D variant=$$from --only parasitics \
+	    --out $(TOP_ROOT)/build/signoff/mda_top_$${from}_extraction || exit 1; \
+	  $(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$$from TOP_ECO_VARIANT=$$variant || exit 1; \
+	  from=$$variant; \
+	done
 
 top-signoff: top-closed
 	signoff run signoff/mda_top.toml --out build/signoff/mda_top
