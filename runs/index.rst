@@ -436,3 +436,36 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0 (router)
      - --
      - top_seventh_pass.rst
+   * - fourth round (variant margin_eco5)
+     - mda_top
+     - 57819d3 eco.tcl, on margin_eco4
+     - ECO round to GDS; sign-off's timing checks (run margin_eco5_timing): no pin over a limit
+     - +0.154
+     - 0
+     - +0.047
+     - 0
+     - 0 (router)
+     - --
+     - top_seventh_pass.rst
+   * - margin_eco5, every check but DRC with --record (run margin_eco5_rec)
+     - mda_top
+     - 683e20e records it
+     - SIGNOFF PARTIAL, 30 checks pass, DRC not run
+     - +0.154
+     - 0
+     - +0.047
+     - 0
+     - --
+     - 651,596
+     - top_seventh_pass.rst
+   * - margin_eco5, full sign-off (run margin_eco5_full)
+     - mda_top
+     - 683e20e, variant margin_eco5
+     - SIGNOFF PASS, 32 checks
+     - +0.154
+     - 0
+     - +0.047
+     - 0
+     - 0 markers
+     - 651,596
+     - top_seventh_pass.rst

@@ -122,22 +122,48 @@ capacitance limit at slow (``u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.read
 a register that was not over before the round. DRC, LVS and the other checks have not run on ``margin_eco3`` or
 ``margin_eco4``.
 
-==============================  ===========  ===========  ===========  ===========  ===========
-slow corner, sign-off           margin       margin_eco   margin_eco2  margin_eco3  margin_eco4
-==============================  ===========  ===========  ===========  ===========  ===========
-setup (ns)                      -0.048       -0.455       +0.138       +0.138       +0.154
-endpoints missing setup         3            13           0            0            0
-hold at fast (ns)               +0.028       +0.043       +0.047       +0.047       +0.047
-pins over slew / capacitance    18 / 25      1 / 3        3 / 8        0 / 6        0 / 1
-instances changed by the round  --           317          69           5            6
-nets routed again               --           740          87           10           18
-==============================  ===========  ===========  ===========  ===========  ===========
+A fourth round and the full sign-off
+------------------------------------
+
+The same round on ``margin_eco4``, timed by run margin_eco4_timing's parasitics (variant ``margin_eco5``, 57819d3, 6
+threads), sized up the one register over its limit (``read_data[28]``, ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``) and
+changed nothing else. Its own extraction read +0.154 ns. Sign-off's timing checks (run margin_eco5_timing): slack,
+electrical and clocks pass, with no pin over a slew or capacitance limit in any mode or corner.
+
+With the rows ``mda_top:electrical`` and ``mda_top:record`` taken out of ``signoff/pending``, every check but DRC ran
+with ``--record`` (run margin_eco5_rec, 683e20e records its 23 figures in ``runs/signoff.csv``), and then the whole
+sign-off ran without ``--record`` (run margin_eco5_full)::
+
+    PASS  electrical   19 of 19 items passed, 136 s
+    PASS  slack        42 of 42 items passed, 141 s
+    PASS  lvs          11 of 11 items passed, 1193 s
+    PASS  drc          3 of 3 items passed, 2946 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS mda_top: 32 passed; not applicable: frozen, rebuilt
+
+Figures of margin_eco5_full: setup +0.154 ns at slow, hold +0.047 ns at fast, DRC 0 markers, router violations 0,
+cell area 651,596 um2, power 52.51 mW, wire length 3,442,172 um, port skew 0.266 ns, register clock slew 102 ps at
+typical, IR 0.042%. The routed picture is ``top_routed_margin_eco5.png`` and the worst paths
+``top_worst_paths_margin_eco5.txt`` (``scripts/worst_paths.py`` on that run's reports).
+
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+slow corner, sign-off           margin       margin_eco   margin_eco2  margin_eco3  margin_eco4  margin_eco5
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+setup (ns)                      -0.048       -0.455       +0.138       +0.138       +0.154       +0.154
+endpoints missing setup         3            13           0            0            0            0
+hold at fast (ns)               +0.028       +0.043       +0.047       +0.047       +0.047       +0.047
+pins over slew / capacitance    18 / 25      1 / 3        3 / 8        0 / 6        0 / 1        0 / 0
+instances changed by the round  --           317          69           5            6            1
+nets routed again               --           740          87           10           18           0 [#]_
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+.. [#] The round took no wire off by its own count (FLW-0991), and one net of an antenna diode had no wire when the
+   diodes rejoined their nets (FLW-0996), so it was routed again. Why that net had no wire was not traced.
 
 What is open
 ------------
 
-- One pin over the capacitance limit on ``margin_eco4``, and no full sign-off of it. The next round would size that
-  register up. Each round sees its changed nets on an estimate, so a round can still push an untouched limit over.
-- ``make signoff`` from a clean checkout with the new ECO round and ``axi_clk`` root has not run. The clean rebuild at
-  0f8d480 is a different sample of the top, and its routed top read -0.434 ns before its round.
-- The record of the top.
+- ``make signoff`` from a clean checkout. A clean rebuild is a new sample of the top (the lane's routed database differs
+  between builds in the last digit), so the closed top now takes three rounds, each timed by sign-off's extraction of
+  the one before (``top-closed``), as variant margin needed four.
+- Every own check on margin_eco5's netlists; see the README for those that ran.
