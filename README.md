@@ -24,23 +24,29 @@ Each miss is a row of `signoff/pending`. The release's figures below come from 8
 Since the release (`runs/top_sixth_pass.rst`, `runs/top_seventh_pass.rst`): the top's global-route stage repairs setup
 to a margin of 0.8 ns, the distance between the release's global-route estimate and its extraction, and the ECO round
 changes only what sign-off's own parasitics show over a limit. It keeps the antenna diodes out of the resizer's fanout
-count, repairs setup by sizing and pin swaps alone, and sizes up drivers that stay over their limits. Built from the
-release's clock tree (flow variant `margin`, b7f0bec) and finished by one such round (variant `margin_eco2`, c08fa4e;
-not a release run), the top passes every sign-off check but electrical and the record (run margin_eco2_full): setup
-+0.138 ns at slow, hold +0.047 ns at fast, DRC with 0 markers, LVS clean. Electrical leaves 3 pins over the slew limit
-and 8 over the capacitance limit at slow. Flat timing of both levels and every own check pass on its netlist.
-Two more rounds, the second of which sizes up drivers left over their limits (variants `margin_eco3` and
-`margin_eco4`, 57819d3), leave one pin over the capacitance limit (306 fF against 300) with setup +0.154 ns and hold
-+0.047 ns (run margin_eco4_timing); DRC and LVS have not run on them.
-A clean rebuild at 0f8d480 was stopped before its ECO round. Its routed top showed a hold miss from `clk` into the
-register port (-0.225 ns), caused by the driver of `axi_clk`'s root, which is fixed since (design review CT-7).
+count, repairs setup by sizing and pin swaps alone, and sizes up drivers that stay over their limits.
+Built from the release's clock tree (flow variant `margin`, b7f0bec) and finished by four such rounds (variants
+`margin_eco2` to `margin_eco5`, the last two with the round of 57819d3; not a release run), **the top is signed off:
+SIGNOFF PASS, 32 checks** (run margin_eco5_full, at 683e20e), with setup +0.154 ns at slow, hold +0.047 ns at fast, no
+pin over a slew or capacitance limit, DRC with 0 markers, LVS clean, and the record within 2% of `runs/signoff.csv`,
+whose top figures come from the same variant (run margin_eco5_rec). `signoff/pending` is empty.
 
+`make signoff` now takes the routed top through three ECO rounds, each timed by sign-off's extraction of the round
+before (`top-closed`), since a round sees the nets it changes only on an estimate (on variant margin 11 pins were over a limit after
+one round, then 6, 1 and none).
+
+Own checks on margin_eco5's netlists with the release's lane (each `make` target with the variant's results and sign-off
+run): flat timing in both modes at slow and fast (setup +0.154 ns, hold +0.002 ns inside a lane, update bus +0.199 ns at
+fast, every loaded driver annotated), four-state reset (6,970 cycles), both latencies, clock tree, TopMetal2 spacing,
+idle ratio (9.55%, 9.55%, 10.35%) and IR sum (0.117% VDD, 0.115% VSS) pass, and scan shift passes through the top's 21 chains and the lane's 4.
+
+`make signoff` from a clean checkout with the three rounds has not completed yet.
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | release 1.0 (8581836), lane sign-off |
-| core clock, top | as above | release: setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast); since then setup +0.138 ns (slow), hold +0.047 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes setup +0.138 ns, hold +0.002 ns | release 1.0 (8581836), top sign-off after the ECO round; variant margin_eco2 (b7f0bec, ECO round of c08fa4e), runs margin_eco2_full and its own checks |
+| core clock, top | as above | release: setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast); since then setup +0.154 ns (slow), hold +0.047 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes setup +0.154 ns, hold +0.002 ns (inside a lane), update bus hold +0.199 ns at fast | release 1.0 (8581836), top sign-off after the ECO round; variant margin_eco5 (b7f0bec, four ECO rounds, the last two of 57819d3), run margin_eco5_full and its own checks |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
@@ -53,7 +59,7 @@ register port (-0.225 ns), caused by the driver of `axi_clk`'s root, which is fi
 | static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.044% (VDD), 0.046% (VSS); added, 0.119% and 0.123% | release 1.0 (8581836); `make ir-total` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
-| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in the release (slack, electrical, record, and DRC on a stale pending row); variant margin_eco2: 29 checks pass, electrical (3 slew, 8 capacitance pins at slow) and record open | release 1.0 (8581836); run margin_eco2_full |
+| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in the release (slack, electrical, record, and DRC on a stale pending row); variant margin_eco5: top SIGNOFF PASS, 32 checks | release 1.0 (8581836); run margin_eco5_full (683e20e) |
 
 Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 7ff5fb4 (first frozen at 6faf488,
 then changed three times for the reasons that the specification lists under RTL freeze).
@@ -85,28 +91,32 @@ On the top, closed in release 1.0 (`runs/top_fifth_pass.rst`, with the causes in
 - Detailed routing: with the banks blocked on Metal2 to Metal4 and TopMetal1 given to the global router at the tracks that
   a wire can use, the top routes clean (the release: 0 violations before and after its ECO round).
 
-Open on the top (each sign-off item is a row of `signoff/pending`):
+Closed since the release, on variant margin_eco5 (run margin_eco5_full, SIGNOFF PASS):
 
-- Setup and recovery: closed on variant margin_eco2 (setup +0.138 ns, run margin_eco2_full), open in release 1.0
-  (-1.591 ns). The causes, read on the release's routed top: nets that cross a bank row detour round it once routed
-  (up to 6 times the estimate's wire capacitance, `scripts/estimate_vs_extraction.tcl`), pair 0's sum logic sat in pair
-  1's rows (`scripts/pair_cones.tcl`), and the ECO round made the top worse by rerouting hundreds of nets. The fixes are
-  a setup margin of 0.8 ns at global route and an ECO round that changes only what sign-off's parasitics show (69
-  instances and 87 nets in margin_eco2, against 317 and 740 before). Both run in `make signoff`, which has not yet
-  been run from a clean checkout with them.
-- Electrical: 3 slew and 8 capacitance pins at slow on margin_eco2, 6 capacitance pins after a second round, and one
-  (a bank's `read_data[28]` register, 306 fF against 300) after a third (run margin_eco4_timing). The resizer leaves a
-  long net over its limit when its own estimate of the buffered net is within it, and the round now sizes such drivers
-  up (`flow/top/size_over_limit.tcl`). Each round sees the nets it changes on an estimate, so it can still push an
-  untouched limit over.
-- The record of the top, which needs a passing sign-off.
+- Setup and recovery: setup +0.154 ns at slow (release -1.591 ns). The causes, read on the release's routed top: nets
+  that cross a bank row detour round it once routed (up to 6 times the estimate's wire capacitance,
+  `scripts/estimate_vs_extraction.tcl`), pair 0's sum logic sat in pair 1's rows (`scripts/pair_cones.tcl`), and the
+  ECO round made the top worse by rerouting hundreds of nets. The fixes are a setup margin of 0.8 ns at global route and
+  an ECO round that changes only what sign-off's parasitics show (69 instances and 87 nets in margin_eco2's round,
+  against 317 and 740 before).
+- Electrical: no pin over a slew or capacitance limit (release 15 and 17 at slow). The resizer left a long net over its
+  limit when its own estimate of the buffered net was within it; the round now sizes such drivers up
+  (`flow/top/size_over_limit.tcl`). Each round sees the nets it changes on an estimate and can push an untouched limit
+  over, so it took four rounds on variant margin (3 slew and 8 capacitance pins, then 0 and 6, 0 and 1, 0 and 0).
+- The record: the top's figures are in `runs/signoff.csv` (run margin_eco5_rec), and the full run's record check
+  passes.
+
+Open (`signoff/pending` is empty):
+
+- `make signoff` from a clean checkout, the issue's criterion: not yet completed with the three ECO rounds. The signed-off
+  top is a variant built round by round, not the output of one `make signoff`.
 
 Weaknesses:
 
-- The top that meets timing (variant margin_eco2) was built from the release's clock tree. A clean rebuild is a new
-  sample, since the lane's routed database and its timing views differ between builds in the last digit, and the
-  clean rebuild at 0f8d480 read setup -0.434 ns before its ECO round. The ECO round now in `make signoff` has only run
-  on variant margin and its successors.
+- The signed-off top (variant margin_eco5) was built from the release's clock tree and four ECO rounds run one by one,
+  not by `make signoff`. A clean rebuild is a new sample, since the lane's routed database and its timing views differ
+  between builds in the last digit (the clean rebuild at 0f8d480 read setup -0.434 ns before its ECO round), and its
+  record check compares it with margin_eco5's figures.
 - The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3), which sign-off reads. With the
   kit's newer copy (revision 0.1.4) lane-build-3 read -0.153 ns of setup at the slow corner; the frozen lane was not
   timed with it.
@@ -167,5 +177,6 @@ lane-views lane-signoff`, `make top-synth top-floorplan top-place top-cts top-ro
 scan-shift clock-tree tm2-spacing ir-total bench-random prove-last-bin collisions`), the integration figures (`make
 lane-clock-insertion lane-pin-order size-breakdown`), the hand-off views (`make handoff`), `make top-tree-variant` (the
 tree and global route again from a placed top, in a flow variant of its own, with the clock report after each), `make top-eco` (one scripted repair round on the routed top, in
-a flow variant of its own) and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and every own
-check. `signoff/pending` lists every sign-off item that fails today and the own checks that fail, with their figures.
+a flow variant of its own; `make top-closed` runs `TOP_ECO_ROUNDS`, 3 by default, each timed by sign-off's extraction of
+the one before) and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and every own
+check (each own check's log is `build/signoff/own_<check>.log`). `signoff/pending` lists every sign-off item that fails today and the own checks that fail, with their figures.
