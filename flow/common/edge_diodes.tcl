@@ -30,9 +30,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# one diode beside each gate on them
+# one diode beside each gate on them, the nets taken in the order of their names: sorted as
+# handles, their order followed the addresses of one session, so the diodes' names and places,
+# and the layout after them, changed from build to build (lane-build runs 5_1_grt of identical
+# 4_cts databases differed in 318 DEF lines, all edge diodes, and were equal with address
+# randomization off)
 set added 0
-foreach net [lsort -unique $nets] {
+foreach name [lsort -unique [lmap net $nets {$net getName}]] {
+  set net [$block findNet $name]
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     set gate [$pin getInst]
