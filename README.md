@@ -114,9 +114,12 @@ Open (`signoff/pending` is empty):
 Weaknesses:
 
 - The signed-off top (variant margin_eco5) was built from the release's clock tree and four ECO rounds run one by one,
-  not by `make signoff`. A clean rebuild is a new sample, since the lane's routed database and its timing views differ
-  between builds in the last digit (the clean rebuild at 0f8d480 read setup -0.434 ns before its ECO round), and its
-  record check compares it with margin_eco5's figures.
+  not by `make signoff`. Builds up to 80e1328 were new samples of both levels (the clean rebuild at 0f8d480 read
+  setup -0.434 ns before its ECO round): the edge diodes were created in the order of their nets' handles, that is of
+  the session's addresses, so their names and places changed from build to build. Two global routes of the lane from
+  one clock-tree database differed in 318 DEF lines, all edge diodes, and were equal with address randomization off.
+  Since 80e1328 the nets are taken by name, and two lane builds from one clock-tree database give the same routed
+  database, byte for byte, at a fixed thread count; the top has not been built twice since.
 - The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3), which sign-off reads. With the
   kit's newer copy (revision 0.1.4) lane-build-3 read -0.153 ns of setup at the slow corner; the frozen lane was not
   timed with it.
