@@ -149,8 +149,8 @@ top-eco:
 # before it, and the last is variant eco. A round sees the nets that it changes on an estimate only:
 # on variant margin one round left 3 slew and 8 capacitance pins over their limits (run
 # margin_eco2_full), a second 0 and 6 (run margin_eco3_timing), a third 0 and 1 (run
-# margin_eco4_timing).
-TOP_ECO_ROUNDS ?= 3
+# margin_eco4_timing) and a fourth none (run margin_eco5_timing), so the build takes four.
+TOP_ECO_ROUNDS ?= 4
 top-closed: top-final
 	@test $(TOP_ECO_ROUNDS) -ge 1 || { echo "TOP_ECO_ROUNDS must be at least 1"; exit 1; }
 	from=base; for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \

@@ -31,7 +31,7 @@ SIGNOFF PASS, 32 checks** (run margin_eco5_full, at 683e20e), with setup +0.154 
 pin over a slew or capacitance limit, DRC with 0 markers, LVS clean, and the record within 2% of `runs/signoff.csv`,
 whose top figures come from the same variant (run margin_eco5_rec). `signoff/pending` is empty.
 
-`make signoff` now takes the routed top through three ECO rounds, each timed by sign-off's extraction of the round
+`make signoff` now takes the routed top through four ECO rounds, each timed by sign-off's extraction of the round
 before (`top-closed`), since a round sees the nets it changes only on an estimate (on variant margin 11 pins were over a limit after
 one round, then 6, 1 and none).
 
@@ -40,7 +40,7 @@ run): flat timing in both modes at slow and fast (setup +0.154 ns, hold +0.002 n
 fast, every loaded driver annotated), four-state reset (6,970 cycles), both latencies, clock tree, TopMetal2 spacing,
 idle ratio (9.55%, 9.55%, 10.35%) and IR sum (0.117% VDD, 0.115% VSS) pass, and scan shift passes through the top's 21 chains and the lane's 4.
 
-`make signoff` from a clean checkout with the three rounds has not completed yet.
+`make signoff` from a clean checkout with the four rounds has not completed yet.
 ## Targets and measured results
 
 | target | specification | measured | run |
@@ -108,7 +108,7 @@ Closed since the release, on variant margin_eco5 (run margin_eco5_full, SIGNOFF 
 
 Open (`signoff/pending` is empty):
 
-- `make signoff` from a clean checkout, the issue's criterion: not yet completed with the three ECO rounds. The signed-off
+- `make signoff` from a clean checkout, the issue's criterion: not yet completed with the four ECO rounds. The signed-off
   top is a variant built round by round, not the output of one `make signoff`.
 
 Weaknesses:
@@ -180,6 +180,6 @@ lane-views lane-signoff`, `make top-synth top-floorplan top-place top-cts top-ro
 scan-shift clock-tree tm2-spacing ir-total bench-random prove-last-bin collisions`), the integration figures (`make
 lane-clock-insertion lane-pin-order size-breakdown`), the hand-off views (`make handoff`), `make top-tree-variant` (the
 tree and global route again from a placed top, in a flow variant of its own, with the clock report after each), `make top-eco` (one scripted repair round on the routed top, in
-a flow variant of its own; `make top-closed` runs `TOP_ECO_ROUNDS`, 3 by default, each timed by sign-off's extraction of
+a flow variant of its own; `make top-closed` runs `TOP_ECO_ROUNDS`, 4 by default, each timed by sign-off's extraction of
 the one before) and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and every own
 check (each own check's log is `build/signoff/own_<check>.log`). `signoff/pending` lists every sign-off item that fails today and the own checks that fail, with their figures.
