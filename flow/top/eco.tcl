@@ -146,10 +146,36 @@ utl::info FLW 991 "[dict size $moved] instances new, resized or moved; wires of 
 # so that their new guides reach the diodes. The rest rejoin their nets once it is done, so that
 # those nets keep their routes. Removing diodes here left the antenna repair with a dangling
 # instance (a crash in its diode placement).
+# A net that the repair removed with its buffer (RSZ-0059; round 2 of the build at 3c9fe8d stopped
+# on net17785 here) was merged into the net on the buffer's other side: its diode joins the net
+# that now holds the pins it had before the round.
+proc merged_net {block pins} {
+  foreach pin $pins {
+    set cut [string last / $pin]
+    if {$cut < 0} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { return [$bterm getNet] }
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
 set later {}
 set rejoined 0
+set merged 0
 foreach {iterm name} $diodes {
   set net [$block findNet $name]
+  if {$net eq "NULL" && [dict exists $before_net $name]} {
+    set net [merged_net $block [dict get $before_net $name]]
+    if {$net ne "NULL"} {
+      utl::info FLW 983 "antenna diode of removed net $name joins [$net getName]"
+      incr merged
+    }
+  }
   if {$net eq "NULL"} { utl::error FLW 997 "net $name of an antenna diode is gone" }
   if {[$net getWire] ne "NULL"} {
     lappend later $iterm $net
@@ -160,7 +186,7 @@ foreach {iterm name} $diodes {
 }
 global_route -end_incremental
 foreach {iterm net} $later { $iterm connect $net }
-utl::info FLW 996 "antenna diodes back on their nets: [expr {[llength $later] / 2}] with their routes, $rejoined routed again"
+utl::info FLW 996 "antenna diodes back on their nets: [expr {[llength $later] / 2}] with their routes, $rejoined routed again ($merged on merged nets)"
 
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1]
