@@ -171,6 +171,11 @@ export TOP_ECO_SLEW_MARGIN ?= 10
 export TOP_ECO_CAP_MARGIN ?= 10
 export TOP_ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning
 export TOP_ECO_LIMIT_BUFFER = sg13g2_buf_8
+export TOP_ECO_PIN_BUFFER = sg13g2_buf_4
+# Input-port paths whose hold the round reads under this floor get a delay cell ahead of their
+# endpoint (eco.tcl).
+export TOP_ECO_PORT_HOLD_FLOOR ?= 0.10
+export TOP_ECO_PORT_HOLD_CELL = sg13g2_dlygate4sd1_1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export EDGE_DIODE_CELL = sg13g2_antennanp
 export EDGE_DIODE_BLOCKS = mda_lane

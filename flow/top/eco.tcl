@@ -83,6 +83,30 @@ log_cmd repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::en
 source $::env(TOP_DIR)/size_over_limit.tcl
 repair_timing_helper -setup {*}$::env(TOP_ECO_SETUP_ARGS)
 repair_timing_helper -hold
+
+# HOLD ON INPUT-PORT PATHS
+# The resizer inserted nothing on the one hold miss of the build at 3c9fe8d, s_axi_rready into
+# u_axi_regs.state[0] (0 buffers through three rounds), and the round read that path 0.03 ns
+# better than sign-off did (+0.020 against -0.010 ns at fast); the cause of the difference was
+# not traced. Input-port paths under a floor above the repair's margin get a delay cell ahead of
+# their endpoint, where setup leaves a nanosecond.
+set port_holds 0
+foreach path [find_timing_paths -path_delay min -from [all_inputs] -slack_max $::env(TOP_ECO_PORT_HOLD_FLOOR) \
+    -group_path_count 100 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  # Data pins only: scan and test ports are free here and held by case analysis at sign-off.
+  if {[get_property $endpoint lib_pin_name] ne "D" ||
+      [string match {scan_*} [get_full_name [get_property $path startpoint]]] ||
+      [get_full_name [get_property $path startpoint]] eq "test_mode"} continue
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+  if {$setup eq "" || $setup < 1.0} {
+    utl::warn FLW 977 "hold at [get_full_name $endpoint] left: setup slack $setup"
+    continue
+  }
+  insert_buffer -buffer_cell $::env(TOP_ECO_PORT_HOLD_CELL) -load_pins $endpoint -buffer_name port_hold
+  utl::info FLW 978 "delay cell ahead of [get_full_name $endpoint] (hold [get_property $path slack] ns from [get_full_name [get_property $path startpoint]])"
+  incr port_holds
+}
 eco_report "after repair"
 
 # RESET REMOVAL IN SHIFT

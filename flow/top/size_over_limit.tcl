@@ -20,8 +20,34 @@ proc over_limit_pins {margin} {
   return $pins
 }
 
-proc driver_of {kind name} {
+# A pin by its full name. An escaped pattern misses a macro's bus pin (A_DIN[10] is a bus bit, not
+# a name with brackets), so the instance's pins are compared by name: in the build at 3c9fe8d two
+# SRAM inputs over their slew limit went unseen through two rounds this way.
+proc pin_named {name} {
   set pin [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  if {$pin ne ""} { return $pin }
+  set cut [string last / $name]
+  if {$cut < 0} { return "" }
+  set cells [get_cells -quiet [string map {"\[" "\\\[" "\]" "\\\]"} [string range $name 0 [expr {$cut - 1}]]]]
+  foreach candidate [get_pins -quiet -of_objects $cells] {
+    if {[get_full_name $candidate] eq $name} { return $candidate }
+  }
+  return ""
+}
+
+# A macro input over its slew limit, which is tighter than the cells' (0.595 ns at slow on the
+# SRAMs against 2.5 ns): its net's wire, not its driver, sets the slew (a delay cell through 90 fF,
+# or a buf_8 through 270 fF round a bank), so a buffer goes beside the pin and drives it alone.
+proc macro_input {name} {
+  set pin [pin_named $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} { return "" }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { return "" }
+  return $pin
+}
+
+proc driver_of {kind name} {
+  set pin [pin_named $name]
   if {$pin eq ""} { return "" }
   if {$kind eq "slew" || [get_property $pin direction] ne "output"} {
     set net [get_nets -quiet -of_objects $pin]
@@ -48,6 +74,20 @@ set handled [dict create]
 for {set pass 0} {$pass < 3} {incr pass} {
   set changed 0
   foreach {kind name} [over_limit_pins $::env(TOP_ECO_CAP_MARGIN)] {
+    if {$kind eq "slew" && ![dict exists $handled $name] && [set input [macro_input $name]] ne ""} {
+      set cut [string last / $name]
+      set iterm [[[ord::get_db_block] findInst [string range $name 0 [expr {$cut - 1}]]] findITerm \
+        [string range $name [expr {$cut + 1}] end]]
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell $::env(TOP_ECO_PIN_BUFFER) -load_pins $input \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+        -buffer_name pin_buffer
+      dict set handled $name 1
+      utl::info FLW 979 "buffer beside macro input $name (slew)"
+      incr buffered
+      incr changed
+      continue
+    }
     set cell [driver_of $kind $name]
     if {$cell eq "" || [dict exists $handled [get_full_name $cell]]} continue
     set master [get_property $cell ref_name]
