@@ -22,7 +22,8 @@ proc over_limit_pins {margin} {
 
 # A pin by its full name. An escaped pattern misses a macro's bus pin (A_DIN[10] is a bus bit, not
 # a name with brackets), so the instance's pins are compared by name: in the build at 3c9fe8d two
-# SRAM inputs over their slew limit went unseen through two rounds this way.
+# SRAM inputs over their slew limit went unseen through two rounds this way. The database escapes
+# the brackets of instance names, so instances are found from the timer's objects.
 proc pin_named {name} {
   set pin [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
   if {$pin ne ""} { return $pin }
@@ -41,7 +42,7 @@ proc pin_named {name} {
 proc macro_input {name} {
   set pin [pin_named $name]
   if {$pin eq "" || [get_property $pin direction] ne "input"} { return "" }
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { return "" }
   return $pin
 }
@@ -75,9 +76,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set changed 0
   foreach {kind name} [over_limit_pins $::env(TOP_ECO_CAP_MARGIN)] {
     if {$kind eq "slew" && ![dict exists $handled $name] && [set input [macro_input $name]] ne ""} {
-      set cut [string last / $name]
-      set iterm [[[ord::get_db_block] findInst [string range $name 0 [expr {$cut - 1}]]] findITerm \
-        [string range $name [expr {$cut + 1}] end]]
+      set iterm [[sta::sta_to_db_inst [get_cells -of_objects $input]] findITerm [get_property $input lib_pin_name]]
       set box [$iterm getBBox]
       insert_buffer -buffer_cell $::env(TOP_ECO_PIN_BUFFER) -load_pins $input \
         -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
