@@ -91,20 +91,24 @@ repair_timing_helper -hold
 # not traced. Input-port paths under a floor above the repair's margin get a delay cell ahead of
 # their endpoint, where setup leaves a nanosecond.
 set port_holds 0
+set port_hold_pins {}
+# The paths are read before any cell goes in: an insertion frees them (a crash on the second path).
 foreach path [find_timing_paths -path_delay min -from [all_inputs] -slack_max $::env(TOP_ECO_PORT_HOLD_FLOOR) \
     -group_path_count 100 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
+  set start [get_full_name [get_property $path startpoint]]
   # Data pins only: scan and test ports are free here and held by case analysis at sign-off.
-  if {[get_property $endpoint lib_pin_name] ne "D" ||
-      [string match {scan_*} [get_full_name [get_property $path startpoint]]] ||
-      [get_full_name [get_property $path startpoint]] eq "test_mode"} continue
+  if {[get_property $endpoint lib_pin_name] ne "D" || [string match {scan_*} $start] || $start eq "test_mode"} continue
+  lappend port_hold_pins $endpoint $start [get_property $path slack]
+}
+foreach {endpoint start slack} $port_hold_pins {
   set setup [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
   if {$setup eq "" || $setup < 1.0} {
     utl::warn FLW 977 "hold at [get_full_name $endpoint] left: setup slack $setup"
     continue
   }
   insert_buffer -buffer_cell $::env(TOP_ECO_PORT_HOLD_CELL) -load_pins $endpoint -buffer_name port_hold
-  utl::info FLW 978 "delay cell ahead of [get_full_name $endpoint] (hold [get_property $path slack] ns from [get_full_name [get_property $path startpoint]])"
+  utl::info FLW 978 "delay cell ahead of [get_full_name $endpoint] (hold $slack ns from $start)"
   incr port_holds
 }
 eco_report "after repair"
