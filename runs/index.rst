@@ -469,3 +469,58 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0 markers
      - 651,596
      - top_seventh_pass.rst
+   * - continuous integration from a fresh clone, empty home (``.ci/run``)
+     - both
+     - 3c9fe8d
+     - 10 passed, 0 failed, 14 min 36 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_eighth_pass.rst
+   * - clean_3c9fe8d: ``make signoff`` from a fresh clone, the lane's sign-off
+     - mda_lane
+     - 3c9fe8d
+     - SIGNOFF PASS, 29 checks
+     - +0.470
+     - 0
+     - +0.002
+     - 0
+     - 0 markers
+     - 398,566
+     - top_eighth_pass.rst
+   * - clean_3c9fe8d: the top routed, before its ECO rounds (sign-off's extraction, read by round 1)
+     - mda_top
+     - 3c9fe8d
+     - detailed route, 0 violations
+     - -1.266
+     - --
+     - +0.020
+     - 0
+     - 0 (router)
+     - --
+     - top_eighth_pass.rst
+   * - clean_3c9fe8d_first: sign-off of the top after four rounds (stopped before DRC ended)
+     - mda_top
+     - 86198f0 (rounds 2 to 4)
+     - electrical (3 SRAM input slews) and slack (hold) fail
+     - +0.056
+     - 0
+     - -0.010
+     - 0
+     - not run
+     - --
+     - top_eighth_pass.rst
+   * - clean_3c9fe8d_full: the last round again, full sign-off and own checks
+     - mda_top
+     - 21df3f3 (round 4)
+     - SIGNOFF PASS, 31 checks; own checks pass
+     - +0.056
+     - 0
+     - +0.045
+     - 0
+     - 0 markers
+     - 652,032
+     - top_eighth_pass.rst

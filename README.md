@@ -40,13 +40,24 @@ run): flat timing in both modes at slow and fast (setup +0.154 ns, hold +0.002 n
 fast, every loaded driver annotated), four-state reset (6,970 cycles), both latencies, clock tree, TopMetal2 spacing,
 idle ratio (9.55%, 9.55%, 10.35%) and IR sum (0.117% VDD, 0.115% VSS) pass, and scan shift passes through the top's 21 chains and the lane's 4.
 
-`make signoff` from a clean checkout with the four rounds has not completed yet.
+`make signoff` from a clean checkout (`runs/top_eighth_pass.rst`, run clean_3c9fe8d): a fresh clone of 3c9fe8d with an
+empty build folder and an empty home, at 8 threads. The lane: **SIGNOFF PASS, 29 checks** (setup +0.470 ns, hold
++0.002 ns, DRC 0, record passed). The top's build stopped in its second ECO round on a fault of the round (FLW-0997,
+fixed in 86198f0); rounds 2 to 4 then ran in the same build folder, and the first sign-off of the top failed electrical
+(three SRAM inputs over their 0.595 ns slew limit, which the round's pin lookup had missed) and slack (hold -0.010 ns,
+`s_axi_rready` into `u_axi_regs.state[0]`). Both were fixed in the round (67f4818, 677b3df, 21df3f3), the last round
+ran again from round 3's result, and the rest of the recipe ran on it (run clean_3c9fe8d_full): **SIGNOFF PASS, 31 checks** (lock not applicable outside the project's folder), setup +0.056 ns at slow, hold +0.045 ns at fast, no pin over a slew or capacitance limit, DRC 0 markers, LVS clean, record passed, cell area 652,032 um2, power 52.61 mW.
+Own checks on its netlists: four-state reset (6,970 cycles), both latencies, scan shift (21 top and 4 lane chains), TopMetal2 spacing, idle ratio (9.62%, 9.62%, 10.42%), flat timing (setup +0.056 ns, hold +0.002 ns inside a lane, update bus +0.160 ns at fast, every loaded driver annotated), clock tree and IR sum (0.110% VDD, 0.118% VSS) pass.
+So the build is signed off, but not by one uninterrupted `make signoff`: it ran in three parts, with its last round run
+twice, and `make signoff` at 21df3f3 has not run from a clean checkout end to end.
+CI on a fresh clone of 3c9fe8d with an empty home: 10 passed, 0 failed, 14 min 36 s.
+
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | release 1.0 (8581836), lane sign-off |
-| core clock, top | as above | release: setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast); since then setup +0.154 ns (slow), hold +0.047 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes setup +0.154 ns, hold +0.002 ns (inside a lane), update bus hold +0.199 ns at fast | release 1.0 (8581836), top sign-off after the ECO round; variant margin_eco5 (b7f0bec, four ECO rounds, the last two of 57819d3), run margin_eco5_full and its own checks |
+| core clock, top | as above | release: setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast); since then setup +0.154 ns (slow), hold +0.047 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes setup +0.154 ns, hold +0.002 ns (inside a lane), update bus hold +0.199 ns at fast; clean build: setup +0.056 ns (slow), hold +0.045 ns (fast), flat hold +0.002 ns inside a lane, update bus +0.160 ns | release 1.0 (8581836), top sign-off after the ECO round; variant margin_eco5 (b7f0bec, four ECO rounds, the last two of 57819d3), run margin_eco5_full and its own checks; clean build of 3c9fe8d, last round of 21df3f3, run clean_3c9fe8d_full |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
@@ -59,7 +70,7 @@ idle ratio (9.55%, 9.55%, 10.35%) and IR sum (0.117% VDD, 0.115% VSS) pass, and 
 | static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.044% (VDD), 0.046% (VSS); added, 0.119% and 0.123% | release 1.0 (8581836); `make ir-total` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
-| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in the release (slack, electrical, record, and DRC on a stale pending row); variant margin_eco5: top SIGNOFF PASS, 32 checks | release 1.0 (8581836); run margin_eco5_full (683e20e) |
+| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in the release (slack, electrical, record, and DRC on a stale pending row); variant margin_eco5: top SIGNOFF PASS, 32 checks; clean build: lane SIGNOFF PASS (29), top SIGNOFF PASS (31, lock not applicable) | release 1.0 (8581836); run margin_eco5_full (683e20e); runs clean_3c9fe8d and clean_3c9fe8d_full |
 
 Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 7ff5fb4 (first frozen at 6faf488,
 then changed three times for the reasons that the specification lists under RTL freeze).
@@ -106,10 +117,16 @@ Closed since the release, on variant margin_eco5 (run margin_eco5_full, SIGNOFF 
 - The record: the top's figures are in `runs/signoff.csv` (run margin_eco5_rec), and the full run's record check
   passes.
 
+Closed on the clean build of 3c9fe8d (runs clean_3c9fe8d and clean_3c9fe8d_full, `runs/top_eighth_pass.rst`): both
+levels SIGNOFF PASS from a fresh clone and every own check passing on its netlists, with the ECO round's three faults
+that the build showed fixed (a diode on a net that the repair removed, macro bus pins over their slew limit, hold on an
+input-port path).
+
 Open (`signoff/pending` is empty):
 
-- `make signoff` from a clean checkout, the issue's criterion: not yet completed with the four ECO rounds. The signed-off
-  top is a variant built round by round, not the output of one `make signoff`.
+- `make signoff` from a clean checkout as one uninterrupted command with the final round (21df3f3). The clean build of
+  3c9fe8d ran in three parts: to its stop in round 2, rounds 2 to 4 with the fix, and round 4 again with the
+  fixes that its first sign-off called for (`runs/top_eighth_pass.rst`).
 
 Weaknesses:
 
@@ -120,6 +137,13 @@ Weaknesses:
   one clock-tree database differed in 318 DEF lines, all edge diodes, and were equal with address randomization off.
   Since 80e1328 the nets are taken by name, and two lane builds from one clock-tree database give the same routed
   database, byte for byte, at a fixed thread count; the top has not been built twice since.
+- The top's figures in `runs/signoff.csv` come from variant margin_eco5, not from the clean build; the clean build's
+  record check compared its figures with them and passed.
+- The top's setup margin in the clean build is +0.056 ns at slow (margin_eco5: +0.154 ns); each clean build is a new
+  sample of the top's placement, and the margin depends on it.
+- The ECO round read the hold of `s_axi_rready` into `u_axi_regs.state[0]` at +0.098 ns where sign-off read -0.010 ns at
+  fast; the cause of that difference was not traced. The round's floor for input-port hold paths (0.10 ns) caught it
+  by 2 ps, so a path that the round reads above the floor can still miss at sign-off.
 - The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3), which sign-off reads. With the
   kit's newer copy (revision 0.1.4) lane-build-3 read -0.153 ns of setup at the slow corner; the frozen lane was not
   timed with it.
