@@ -152,5 +152,5 @@ Run by the ``signoff`` target's lines, each into ``build/signoff/own_<check>.log
 - clock tree: latency, skew and slew at every clock pin in each mode and corner, pass;
 - IR of both levels added per rail: VDD 0.075% + 0.035%, VSS 0.076% + 0.042%, against 3%.
 
-All eight exit 0. The hand-off views (``make handoff``) were being written when this record was made; their outcome is
-not recorded here.
+All eight exit 0, and the hand-off views of both levels were written (``make handoff``, exit 0), so the rest of the
+recipe ended with exit status 0.

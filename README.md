@@ -48,7 +48,7 @@ fixed in 86198f0); rounds 2 to 4 then ran in the same build folder, and the firs
 `s_axi_rready` into `u_axi_regs.state[0]`). Both were fixed in the round (67f4818, 677b3df, 21df3f3), the last round
 ran again from round 3's result, and the rest of the recipe ran on it (run clean_3c9fe8d_full): **SIGNOFF PASS, 31 checks** (lock not applicable outside the project's folder), setup +0.056 ns at slow, hold +0.045 ns at fast, no pin over a slew or capacitance limit, DRC 0 markers, LVS clean, record passed, cell area 652,032 um2, power 52.61 mW.
 Own checks on its netlists: four-state reset (6,970 cycles), both latencies, scan shift (21 top and 4 lane chains), TopMetal2 spacing, idle ratio (9.62%, 9.62%, 10.42%), flat timing (setup +0.056 ns, hold +0.002 ns inside a lane, update bus +0.160 ns at fast, every loaded driver annotated), clock tree and IR sum (0.110% VDD, 0.118% VSS) pass.
-So the build is signed off, but not by one uninterrupted `make signoff`: it ran in three parts, with its last round run
+The hand-off views were written too (exit 0). So the build is signed off, but not by one uninterrupted `make signoff`: it ran in three parts, with its last round run
 twice, and `make signoff` at 21df3f3 has not run from a clean checkout end to end.
 CI on a fresh clone of 3c9fe8d with an empty home: 10 passed, 0 failed, 14 min 36 s.
 
