@@ -50,7 +50,7 @@ ran again from round 3's result, and the rest of the recipe ran on it (run clean
 Own checks on its netlists: four-state reset (6,970 cycles), both latencies, scan shift (21 top and 4 lane chains), TopMetal2 spacing, idle ratio (9.62%, 9.62%, 10.42%), flat timing (setup +0.056 ns, hold +0.002 ns inside a lane, update bus +0.160 ns at fast, every loaded driver annotated), clock tree and IR sum (0.110% VDD, 0.118% VSS) pass.
 The hand-off views were written too (exit 0). So the build is signed off, but not by one uninterrupted `make signoff`: it ran in three parts, with its last round run
 twice, and `make signoff` at 21df3f3 has not run from a clean checkout end to end.
-CI on a fresh clone of 3c9fe8d with an empty home: 10 passed, 0 failed, 14 min 36 s.
+CI on a fresh clone with an empty home: 10 passed, 0 failed, at 3c9fe8d (14 min 36 s) and at bee42d5, which holds every change of the ECO round (15 min 7 s).
 
 ## Targets and measured results
 
