@@ -74,22 +74,17 @@ eco_report "before"
 
 global_route -start_incremental
 source $::env(TOP_DIR)/clock_fanout.tcl
-# Every net that the round changes is routed again, and rerouted nets came out longer than their
-# estimate: with the global-route stage's margins and free buffering the round of run margin_eco
-# changed 317 instances, routed 740 nets again and took setup from -0.048 to -0.455 ns. Untouched
-# nets carry sign-off's own parasitics here, so the margins are small, and setup is repaired by
-# sizing and pin swaps alone.
-log_cmd repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN) -verbose
-source $::env(TOP_DIR)/size_over_limit.tcl
-repair_timing_helper -setup {*}$::env(TOP_ECO_SETUP_ARGS)
-repair_timing_helper -hold
-
 # HOLD ON INPUT-PORT PATHS
 # The resizer inserted nothing on the one hold miss of the build at 3c9fe8d, s_axi_rready into
-# u_axi_regs.state[0] (0 buffers through three rounds), and the round read that path 0.03 ns
-# better than sign-off did (+0.020 against -0.010 ns at fast); the cause of the difference was
-# not traced. Input-port paths under a floor above the repair's margin get a delay cell ahead of
-# their endpoint, where setup leaves a nanosecond.
+# u_axi_regs.state[0] (0 buffers through three rounds). Input-port paths under a floor above the
+# repair's margin get a delay cell ahead of their endpoint, where setup leaves a nanosecond. They
+# are read before any repair, on sign-off's parasitics: on that build's round-3 database the path
+# read +0.020 ns here, and +0.126 ns once repair_timing -hold had run (no cell changed), because
+# the repair estimates an input port's net again (s_axi_rready: 198 fF against 44 fF extracted).
+# The round read +0.098 ns after its repair and inserted the cell by 2 ps. The remaining 0.030 ns
+# against sign-off's -0.010 ns is the input delays' reference register: the flow's constraints
+# carry the one chosen when they were first written, and sign-off chooses it again on the final
+# database (u_axi_regs.set_notch_first[23] against set_phase[27], 1.564 and 1.534 ns at fast).
 set port_holds 0
 set port_hold_pins {}
 # The paths are read before any cell goes in: an insertion frees them (a crash on the second path).
@@ -111,6 +106,16 @@ foreach {endpoint start slack} $port_hold_pins {
   utl::info FLW 978 "delay cell ahead of [get_full_name $endpoint] (hold $slack ns from $start)"
   incr port_holds
 }
+# Every net that the round changes is routed again, and rerouted nets came out longer than their
+# estimate: with the global-route stage's margins and free buffering the round of run margin_eco
+# changed 317 instances, routed 740 nets again and took setup from -0.048 to -0.455 ns. Untouched
+# nets carry sign-off's own parasitics here, so the margins are small, and setup is repaired by
+# sizing and pin swaps alone.
+log_cmd repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN) -verbose
+source $::env(TOP_DIR)/size_over_limit.tcl
+repair_timing_helper -setup {*}$::env(TOP_ECO_SETUP_ARGS)
+repair_timing_helper -hold
+
 eco_report "after repair"
 
 # RESET REMOVAL IN SHIFT
