@@ -23,7 +23,9 @@ proc over_limit_pins {margin} {
 # A pin by its full name. An escaped pattern misses a macro's bus pin (A_DIN[10] is a bus bit, not
 # a name with brackets), so the instance's pins are compared by name: in the build at 3c9fe8d two
 # SRAM inputs over their slew limit went unseen through two rounds this way. The database escapes
-# the brackets of instance names, so instances are found from the timer's objects.
+# the brackets of instance names, so instances are found from the timer's objects, for the
+# location of a buffer too: looked up by name, the third round of the build at d15a42a found no
+# instance for u_ref_broadcast.g_capture[0].data[1]$_DFF_PN0_ and stopped.
 proc pin_named {name} {
   set pin [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
   if {$pin ne ""} { return $pin }
@@ -97,7 +99,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       incr sized
     } else {
       set output [get_pins -of_objects $cell -filter "direction == output"]
-      set location [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation]
+      set location [[sta::sta_to_db_inst $cell] getLocation]
       insert_buffer -buffer_cell $::env(TOP_ECO_LIMIT_BUFFER) -net [get_full_name [get_nets -of_objects $output]] \
         -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
         -buffer_name limit_buffer

@@ -133,17 +133,28 @@ Weaknesses:
 - The signed-off top (variant margin_eco5) was built from the release's clock tree and four ECO rounds run one by one,
   not by `make signoff`. Builds up to 80e1328 were new samples of both levels (the clean rebuild at 0f8d480 read
   setup -0.434 ns before its ECO round): the edge diodes were created in the order of their nets' handles, that is of
-  the session's addresses, so their names and places changed from build to build. Two global routes of the lane from
-  one clock-tree database differed in 318 DEF lines, all edge diodes, and were equal with address randomization off.
-  Since 80e1328 the nets are taken by name, and two lane builds from one clock-tree database give the same routed
-  database, byte for byte, at a fixed thread count; the top has not been built twice since.
+  the session's addresses, so their names and places changed from build to build. Since 80e1328 the nets are taken by
+  name. Two clean builds of the top since then (3c9fe8d and d15a42a, whose inputs up to the ECO rounds are the same)
+  gave the same netlist, placement and clock tree byte for byte, and the same global and detailed routes in DEF (their
+  databases after routing differ in bytes only); the lane's routed database was equal byte for byte
+  (`runs/top_ninth_pass.rst`).
 - The top's figures in `runs/signoff.csv` come from variant margin_eco5, not from the clean build; the clean build's
   record check compared its figures with them and passed.
 - The top's setup margin in the clean build is +0.056 ns at slow (margin_eco5: +0.154 ns); each clean build is a new
   sample of the top's placement, and the margin depends on it.
-- The ECO round read the hold of `s_axi_rready` into `u_axi_regs.state[0]` at +0.098 ns where sign-off read -0.010 ns at
-  fast; the cause of that difference was not traced. The round's floor for input-port hold paths (0.10 ns) caught it
-  by 2 ps, so a path that the round reads above the floor can still miss at sign-off.
+- The ECO round read the hold of `s_axi_rready` into `u_axi_regs.state[0]` at +0.098 ns where sign-off read -0.010 ns
+  at fast (clean build of 3c9fe8d). Traced (`scripts/port_hold_reading.tcl`, `runs/port_hold_reading.txt`):
+  `repair_timing -hold`, changing no cell, estimated the port's net again (198 fF against 44 fF extracted), which made
+  the path 0.106 ns slower; the rest is the input delays' reference register, which the flow's constraints fix when
+  they are first written (`u_axi_regs.set_notch_first[23]`) and sign-off chooses again on the final database
+  (`u_axi_regs.set_phase[27]`, whose clock arrives 0.030 ns earlier at fast). Since d15a42a the round reads input-port
+  paths before any repair; its floor of 0.10 ns covers the reference register's 0.030 ns, which remains, since the flow
+  does not choose the register again.
+- CI on a fresh clone of e1e649e with an empty home, run beside the top's build: 9 passed, 1 failed in 18 min 8 s.
+  The failed step is `make function`: the sign-off command's mutant run of the lane could not start one of its own
+  bench scripts ("prlimit: failed to execute ... test=busy_reads,seed=6.sh: Text file busy"), so the mutants check
+  reported an error and the lane's run SIGNOFF FAIL. The same step passed in the CI runs at 3c9fe8d and bee42d5 and in
+  every full sign-off of the lane; the fault is in the command's start of its scripts, not in a mutant's result.
 - The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3), which sign-off reads. With the
   kit's newer copy (revision 0.1.4) lane-build-3 read -0.153 ns of setup at the slow corner; the frozen lane was not
   timed with it.
