@@ -25,7 +25,7 @@ proc over_limit_pins {margin} {
 # SRAM inputs over their slew limit went unseen through two rounds this way. The database escapes
 # the brackets of instance names, so instances are found from the timer's objects, for the
 # location of a buffer too: looked up by name, the third round of the build at d15a42a found no
-# instance for u_ref_broadcast.g_capture[0].data[1]$_DFF_PN0_ and stopped.
+# instance for a driver with brackets in its name (an SRAM, below) and stopped.
 proc pin_named {name} {
   set pin [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
   if {$pin ne ""} { return $pin }
@@ -58,7 +58,15 @@ proc driver_of {kind name} {
     set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
   }
   if {[llength $pin] != 1} { return "" }
-  return [get_cells -of_objects $pin]
+  set cell [get_cells -of_objects $pin]
+  # A macro's output can be neither sized nor buffered as a cell's: the round leaves it to
+  # sign-off's electrical check. Round 3 of the build at d15a42a stopped here on an SRAM's A_DOUT
+  # bit within the margin of its 60 fF limit, taking the macro's 64 outputs for one.
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    utl::warn FLW 944 "$name is driven by macro [get_full_name $cell]: left to sign-off ($kind)"
+    return ""
+  }
+  return $cell
 }
 
 proc next_size {master} {
