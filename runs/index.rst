@@ -524,3 +524,37 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0 markers
      - 652,032
      - top_eighth_pass.rst
+   * - eco_test_timing: the round of d15a42a run again from clean_3c9fe8d's round-3 result, sign-off's timing checks
+       only
+     - mda_top
+     - d15a42a (variant eco_test)
+     - 8 timing checks pass (partial run)
+     - +0.056
+     - 0
+     - +0.050
+     - --
+     - not run
+     - --
+     - top_ninth_pass.rst
+   * - clean_d15a42a: make signoff from a clean checkout, uninterrupted
+     - mda_lane
+     - d15a42a
+     - SIGNOFF PASS, 29 checks
+     - +0.470
+     - 0
+     - +0.0016
+     - --
+     - 0 markers
+     - 398,566
+     - top_ninth_pass.rst
+   * - clean_d15a42a: make signoff from a clean checkout, uninterrupted
+     - mda_top
+     - d15a42a
+     - stopped in ECO round 3 (after round 2: -0.672 own extraction); make exit 2
+     - -0.672
+     - -3.62
+     - +0.050
+     - 0 (global route)
+     - not run
+     - --
+     - top_ninth_pass.rst

@@ -52,6 +52,15 @@ The hand-off views were written too (exit 0). So the build is signed off, but no
 twice, and `make signoff` at 21df3f3 has not run from a clean checkout end to end.
 CI on a fresh clone with an empty home: 10 passed, 0 failed, at 3c9fe8d (14 min 36 s) and at bee42d5, which holds every change of the ECO round (15 min 7 s).
 
+`make signoff` from a clean checkout, uninterrupted, at d15a42a (`runs/top_ninth_pass.rst`, run clean_d15a42a, 07:48
+to 12:35, 8 threads): the lane **SIGNOFF PASS, 29 checks**, with the same figures and the same routed database, byte for
+byte, as the eighth pass; the top's build equalled the eighth pass's up to its routed base, then **stopped in its third
+ECO round** on a fault of the round's step for pins over a limit (an SRAM output at its capacitance limit taken for a
+cell's), so the top's sign-off and the own checks had no database, and `make` ended with exit 2. The top is not
+signed off by that run. Its second round had taken setup from -0.334 ns to -0.672 ns once routed (a net of the worst
+path came out of the round's routing 145 fF longer; cause not established). The fault is fixed (a5f87c2, 936c957);
+@CONTINUATION@
+
 ## Targets and measured results
 
 | target | specification | measured | run |
@@ -70,7 +79,7 @@ CI on a fresh clone with an empty home: 10 passed, 0 failed, at 3c9fe8d (14 min 
 | static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.044% (VDD), 0.046% (VSS); added, 0.119% and 0.123% | release 1.0 (8581836); `make ir-total` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
-| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in the release (slack, electrical, record, and DRC on a stale pending row); variant margin_eco5: top SIGNOFF PASS, 32 checks; clean build: lane SIGNOFF PASS (29), top SIGNOFF PASS (31, lock not applicable) | release 1.0 (8581836); run margin_eco5_full (683e20e); runs clean_3c9fe8d and clean_3c9fe8d_full |
+| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in the release (slack, electrical, record, and DRC on a stale pending row); variant margin_eco5: top SIGNOFF PASS, 32 checks; clean build: lane SIGNOFF PASS (29), top SIGNOFF PASS (31, lock not applicable); uninterrupted `make signoff` at d15a42a: lane SIGNOFF PASS (29), top stopped in its third ECO round | release 1.0 (8581836); run margin_eco5_full (683e20e); runs clean_3c9fe8d and clean_3c9fe8d_full; run clean_d15a42a |
 
 Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 7ff5fb4 (first frozen at 6faf488,
 then changed three times for the reasons that the specification lists under RTL freeze).
@@ -124,9 +133,12 @@ input-port path).
 
 Open (`signoff/pending` is empty):
 
-- `make signoff` from a clean checkout as one uninterrupted command with the final round (21df3f3). The clean build of
-  3c9fe8d ran in three parts: to its stop in round 2, rounds 2 to 4 with the fix, and round 4 again with the
-  fixes that its first sign-off called for (`runs/top_eighth_pass.rst`).
+- `make signoff` from a clean checkout as one uninterrupted command giving SIGNOFF PASS for the top. The clean build of
+  3c9fe8d passed in three parts (`runs/top_eighth_pass.rst`); the uninterrupted run at d15a42a stopped in its third ECO
+  round (`runs/top_ninth_pass.rst`), whose faults are fixed in 936c957, which has not run end to end.
+- An ECO round can lose setup in its routing: round 2 of run clean_d15a42a read +0.023 ns on its estimate and -0.672 ns
+  once routed, with a net of the worst path 145 fF longer although none of its cells changed. The round does not yet
+  hold the nets that it did not change, nor check its result before the next round.
 
 Weaknesses:
 
@@ -140,8 +152,9 @@ Weaknesses:
   (`runs/top_ninth_pass.rst`).
 - The top's figures in `runs/signoff.csv` come from variant margin_eco5, not from the clean build; the clean build's
   record check compared its figures with them and passed.
-- The top's setup margin in the clean build is +0.056 ns at slow (margin_eco5: +0.154 ns); each clean build is a new
-  sample of the top's placement, and the margin depends on it.
+- The top's setup margin in the clean build of 3c9fe8d is +0.056 ns at slow (margin_eco5: +0.154 ns). The build up to
+  the routed base now repeats exactly, so the margin depends on what the ECO rounds do, and their routing can lose it
+  (above).
 - The ECO round read the hold of `s_axi_rready` into `u_axi_regs.state[0]` at +0.098 ns where sign-off read -0.010 ns
   at fast (clean build of 3c9fe8d). Traced (`scripts/port_hold_reading.tcl`, `runs/port_hold_reading.txt`):
   `repair_timing -hold`, changing no cell, estimated the port's net again (198 fF against 44 fF extracted), which made
