@@ -558,3 +558,14 @@ area is standard-cell area. A dash means the stage was not reached.
      - not run
      - --
      - top_ninth_pass.rst
+   * - clean_d15a42a_cont: rounds 3 and 4 of clean_d15a42a again with the round's fixes, sign-off's timing checks only
+     - mda_top
+     - 936c957 (rounds 3 and 4)
+     - electrical fails (1 pin, 300.8 fF against 300); slack, clocks, corners, sdc pass (partial run)
+     - +0.033
+     - 0
+     - +0.050
+     - --
+     - not run
+     - --
+     - top_ninth_pass.rst

@@ -122,4 +122,35 @@ IR sum), and so did the top's hand-off views. The lane's sign-off, run beside th
 Rounds 3 and 4 with the fixes, in the same build folder (not part of the uninterrupted run)
 ------------------------------------------------------------------------------------------
 
-@CONT@
+After the stop, the two remaining rounds ran with a5f87c2 and 936c957 in the run's build folder (``make top-eco`` for
+round 3 from round 2's result, sign-off's extraction of round 3, ``make top-eco`` for round 4 into variant ``eco``), and
+sign-off's timing checks ran on the result (``--only parasitics,timing``; run clean_d15a42a_cont). This is not part of
+the uninterrupted run.
+
+==============================  ==============  ==============
+round                           3               4 (``eco``)
+==============================  ==============  ==============
+setup before the round (ns)     -0.671          -0.130
+setup after repair, estimate    +0.024          +0.024
+instances new, resized, moved   4               --
+nets whose wires were taken     10              --
+setup after, own extraction     -0.130          +0.023
+ended                           12:59           13:13
+==============================  ==============  ==============
+
+Round 3 named the pin that had stopped it (FLW-0944, above) and left it. Sign-off's timing checks on round 4's result::
+
+    FAIL  electrical   17 of 19 items passed, 80 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.
+          read_data[40]$_DFF_P_/Q 300.8 fF (at most 300)
+          (the same in shift)
+    PASS  slack        42 of 42 items passed, 81 s
+    PASS  corners      12 of 12 items passed, 81 s
+    PASS  clocks       16 of 16 items passed, 167 s
+    PASS  constrained  19 of 19 items passed, 167 s
+    PASS  exceptions   3 of 3 items passed, 167 s
+    PASS  sdc          21 of 21 items passed, 168 s
+
+Figures: setup +0.033 ns at slow, hold +0.050 ns at fast. The one pin over its limit is 0.8 fF over; as in the earlier
+builds, a round sees the nets it changes only on an estimate, and the last round has none after it to catch such a
+pin. DRC, LVS, the record and the own checks were not run on this result.

@@ -29,7 +29,7 @@ Built from the release's clock tree (flow variant `margin`, b7f0bec) and finishe
 `margin_eco2` to `margin_eco5`, the last two with the round of 57819d3; not a release run), **the top is signed off:
 SIGNOFF PASS, 32 checks** (run margin_eco5_full, at 683e20e), with setup +0.154 ns at slow, hold +0.047 ns at fast, no
 pin over a slew or capacitance limit, DRC with 0 markers, LVS clean, and the record within 2% of `runs/signoff.csv`,
-whose top figures come from the same variant (run margin_eco5_rec). `signoff/pending` is empty.
+whose top figures come from the same variant (run margin_eco5_rec). `signoff/pending` was then empty.
 
 `make signoff` now takes the routed top through four ECO rounds, each timed by sign-off's extraction of the round
 before (`top-closed`), since a round sees the nets it changes only on an estimate (on variant margin 11 pins were over a limit after
@@ -59,7 +59,11 @@ ECO round** on a fault of the round's step for pins over a limit (an SRAM output
 cell's), so the top's sign-off and the own checks had no database, and `make` ended with exit 2. The top is not
 signed off by that run. Its second round had taken setup from -0.334 ns to -0.672 ns once routed (a net of the worst
 path came out of the round's routing 145 fF longer; cause not established). The fault is fixed (a5f87c2, 936c957);
-@CONTINUATION@
+rounds 3 and 4 with the fixes, run after the stop in the same build folder (not part of the uninterrupted run; run
+clean_d15a42a_cont, sign-off's timing checks only) took setup from -0.671 to -0.130 and +0.023 ns on their own
+extractions, and sign-off read setup +0.033 ns, hold +0.050 ns, with slack, clocks, corners and sdc passing, and
+**electrical failing on one pin**: `u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.read_data[40]$_DFF_P_/Q` at 300.8 fF
+against 300 fF at slow. DRC, LVS and the rest of sign-off were not run on it.
 
 ## Targets and measured results
 
@@ -131,7 +135,7 @@ levels SIGNOFF PASS from a fresh clone and every own check passing on its netlis
 that the build showed fixed (a diode on a net that the repair removed, macro bus pins over their slew limit, hold on an
 input-port path).
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending` holds one row: the top's electrical miss of run clean_d15a42a_cont):
 
 - `make signoff` from a clean checkout as one uninterrupted command giving SIGNOFF PASS for the top. The clean build of
   3c9fe8d passed in three parts (`runs/top_eighth_pass.rst`); the uninterrupted run at d15a42a stopped in its third ECO
