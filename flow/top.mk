@@ -154,10 +154,11 @@ TOP_ECO_ROUNDS ?= 4
 top-closed: top-final
 	@test $(TOP_ECO_ROUNDS) -ge 1 || { echo "TOP_ECO_ROUNDS must be at least 1"; exit 1; }
 	from=base; for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-	  variant=eco_round$$round; [ $$round = $(TOP_ECO_ROUNDS) ] && variant=eco; \
+	  variant=eco_round$$round; last=0; [ $$round = $(TOP_ECO_ROUNDS) ] && variant=eco && last=1; \
 	  signoff run $(TOP_ROOT)/signoff/mda_top.toml -D variant=$$from --only parasitics \
 	    --out $(TOP_ROOT)/build/signoff/mda_top_$${from}_extraction || exit 1; \
-	  $(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$$from TOP_ECO_VARIANT=$$variant || exit 1; \
+	  $(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$$from TOP_ECO_VARIANT=$$variant \
+	    TOP_ECO_LAST_ROUND=$$last || exit 1; \
 	  from=$$variant; \
 	done
 

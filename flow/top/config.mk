@@ -169,6 +169,10 @@ export TOP_RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
 export TOP_ECO_WIRE_CAP_SCALE ?= 1.62
 export TOP_ECO_SLEW_MARGIN ?= 10
 export TOP_ECO_CAP_MARGIN ?= 10
+# Set to 1 by the build for its last round, which sizes the drivers within the margin as well
+# (size_over_limit.tcl); the most pins it reads per check then.
+export TOP_ECO_LAST_ROUND ?= 0
+export TOP_ECO_LIMIT_COUNT ?= 5000
 export TOP_ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning
 export TOP_ECO_LIMIT_BUFFER = sg13g2_buf_8
 export TOP_ECO_PIN_BUFFER = sg13g2_buf_4

@@ -4,9 +4,20 @@
 # away, stayed at 356 fF against 300 through two rounds). Such drivers are sized up within their
 # family instead, which keeps their nets' routes, and a driver with no larger size gets a buffer
 # beside it.
+#
+# A pin is listed when it is over its limit less the margin, in per cent. Only violators are read
+# when the margin is 0; otherwise the worst pins of each check, as many as the design has drivers
+# to size, because -violators lists none of the pins that are within the margin but under the
+# limit. Round 4 of run clean_d15a42a_cont read u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.
+# read_data[40]$_DFF_P_/Q (sg13g2_sdfrbpq_1) at 297 fF against 300 and, with the margin on
+# violators only, left it; the round's own pin swaps beside it brought it to 300.8 fF at sign-off.
 proc over_limit_pins {margin} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -max_slew -violators -digits 4
+  if {$margin > 0} {
+    report_check_types -max_capacitance -max_slew -max_count $::env(TOP_ECO_LIMIT_COUNT) -digits 4
+  } else {
+    report_check_types -max_capacitance -max_slew -violators -digits 4
+  }
   set text [sta::redirect_string_end]
   set pins {}
   set kind ""
@@ -79,12 +90,18 @@ proc next_size {master} {
   return ""
 }
 
+# The round after this one reads sign-off's extraction again and catches a pin that this round's
+# rerouting pushes over its limit; the last round has none after it, so it alone sizes the pins
+# within the margin, as repair_design is asked to do above but does not on routed nets (round 4
+# of run clean_d15a42a_cont: 25 capacitance pins found within the margin, none repaired).
+set limit_margin [expr {$::env(TOP_ECO_LAST_ROUND) ? $::env(TOP_ECO_CAP_MARGIN) : 0}]
+utl::info FLW 943 "pins listed over their limits less $limit_margin per cent"
 set sized 0
 set buffered 0
 set handled [dict create]
 for {set pass 0} {$pass < 3} {incr pass} {
   set changed 0
-  foreach {kind name} [over_limit_pins $::env(TOP_ECO_CAP_MARGIN)] {
+  foreach {kind name} [over_limit_pins $limit_margin] {
     if {$kind eq "slew" && ![dict exists $handled $name] && [set input [macro_input $name]] ne ""} {
       set iterm [[sta::sta_to_db_inst [get_cells -of_objects $input]] findITerm [get_property $input lib_pin_name]]
       set box [$iterm getBBox]
