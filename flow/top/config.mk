@@ -173,6 +173,10 @@ export TOP_ECO_CAP_MARGIN ?= 10
 # (size_over_limit.tcl); the most pins it reads per check then.
 export TOP_ECO_LAST_ROUND ?= 0
 export TOP_ECO_LIMIT_COUNT ?= 5000
+# In the last round, nets with more wire than this (fF, sign-off's extraction) on paths with less
+# setup slack than this (ns) keep their cells through the timing repair (eco.tcl).
+export TOP_ECO_KEEP_WIRE_CAP ?= 150
+export TOP_ECO_KEEP_SLACK ?= 0.3
 export TOP_ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning
 export TOP_ECO_LIMIT_BUFFER = sg13g2_buf_8
 export TOP_ECO_PIN_BUFFER = sg13g2_buf_4

@@ -113,8 +113,49 @@ foreach {endpoint start slack} $port_hold_pins {
 # sizing and pin swaps alone.
 log_cmd repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN) -verbose
 source $::env(TOP_DIR)/size_over_limit.tcl
+
+# LONG NETS ON NEAR-CRITICAL PATHS, LAST ROUND
+# A net whose driver or load the repair changes is routed again, and a long one can come out
+# anywhere around the banks: net13684 (place13685, an sg13g2_buf_8 below bank pair 1, into seven
+# loads beside and above bank pair 2) read 287, 375, 505 and 335 fF of wire at sign-off's
+# extraction of the base and rounds 1 to 3, as each round resized one of its loads, and 591 fF
+# after a trial last round that sized place13679 up (round's own extraction: setup -0.130 ns
+# before the round, +0.024 ns estimated, -0.539 ns routed). Earlier rounds are timed again by the
+# round after them; the last is not, so in it the cells on such nets stay as they are and the
+# repair works on the rest of the path. The limits above are fixed first, on every net.
+set kept_cells {}
+set kept_nets {}
+if {$::env(TOP_ECO_LAST_ROUND)} {
+  set kept [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(TOP_ECO_KEEP_SLACK) \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [dict exists $kept [get_full_name $net]]} continue
+      if {[$net wire_capacitance [sta::cmd_scene] max] > $::env(TOP_ECO_KEEP_WIRE_CAP) * 1e-15} {
+        dict set kept [get_full_name $net] 1
+        lappend kept_nets $net
+        foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]] {
+          if {[get_property $cell ref_name] ne $::env(EDGE_DIODE_CELL)} { lappend kept_cells $cell }
+        }
+      }
+    }
+  }
+  set kept_cells [lsort -unique $kept_cells]
+  if {[llength $kept_nets]} {
+    set_dont_touch $kept_nets
+    set_dont_touch $kept_cells
+  }
+  utl::info FLW 940 "[llength $kept_nets] nets over $::env(TOP_ECO_KEEP_WIRE_CAP) fF of wire on paths under $::env(TOP_ECO_KEEP_SLACK) ns kept with their [llength $kept_cells] cells"
+}
 repair_timing_helper -setup {*}$::env(TOP_ECO_SETUP_ARGS)
 repair_timing_helper -hold
+if {[llength $kept_nets]} {
+  unset_dont_touch $kept_nets
+  unset_dont_touch $kept_cells
+}
 
 eco_report "after repair"
 
