@@ -144,18 +144,14 @@ if {$::env(TOP_ECO_LAST_ROUND)} {
     }
   }
   set kept_cells [lsort -unique $kept_cells]
-  if {[llength $kept_nets]} {
-    set_dont_touch $kept_nets
-    set_dont_touch $kept_cells
-  }
+  # The cells only: with the nets marked too, the incremental global route of the repair lost a
+  # kept net's segments (GRT-0703) on the first move.
+  if {[llength $kept_cells]} { set_dont_touch $kept_cells }
   utl::info FLW 940 "[llength $kept_nets] nets over $::env(TOP_ECO_KEEP_WIRE_CAP) fF of wire on paths under $::env(TOP_ECO_KEEP_SLACK) ns kept with their [llength $kept_cells] cells"
 }
 repair_timing_helper -setup {*}$::env(TOP_ECO_SETUP_ARGS)
 repair_timing_helper -hold
-if {[llength $kept_nets]} {
-  unset_dont_touch $kept_nets
-  unset_dont_touch $kept_cells
-}
+if {[llength $kept_cells]} { unset_dont_touch $kept_cells }
 
 eco_report "after repair"
 
