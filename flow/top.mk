@@ -134,7 +134,7 @@ TOP_ECO_SOURCE ?= base
 TOP_ECO_EXTRACTION = $(TOP_ROOT)/build/signoff/mda_top_$(TOP_ECO_SOURCE)_extraction
 TOP_ECO_SPEF_DIR ?= $(TOP_ECO_EXTRACTION)/parasitics
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)
-.PHONY: top-eco top-closed
+.PHONY: top-eco top-closed top-eco-rounds
 top-eco:
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)
@@ -142,25 +142,50 @@ top-eco:
 	cp -rp $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_SOURCE)/. $(TOP_BUILD)/objects/ihp-sg13g2/mda_top/$(TOP_ECO_VARIANT)/
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(TOP_FLOW_DIR)/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR)
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-finish do-gds
-	$(call TOP_CLOCK_REPORT,final,6_final,$(TOP_ECO_VARIANT))
+	test -f $(TOP_ECO_RESULTS)/eco_nothing_to_repair || { \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-finish do-gds && \
+	  $(call TOP_CLOCK_REPORT,final,6_final,$(TOP_ECO_VARIANT)); }
 
-# The closed top takes TOP_ECO_ROUNDS rounds, each timed with sign-off's extraction of the round
-# before it, and the last is variant eco. A round sees the nets that it changes on an estimate only:
-# on variant margin one round left 3 slew and 8 capacitance pins over their limits (run
-# margin_eco2_full), a second 0 and 6 (run margin_eco3_timing), a third 0 and 1 (run
-# margin_eco4_timing) and a fourth none (run margin_eco5_timing), so the build takes four.
+# The closed top takes rounds, each timed with sign-off's extraction of the round before it. A
+# round sees the nets that it changes on an estimate only: on variant margin one round left 3 slew
+# and 8 capacitance pins over their limits (run margin_eco2_full), a second 0 and 6 (run
+# margin_eco3_timing), a third 0 and 1 (run margin_eco4_timing) and a fourth none (run
+# margin_eco5_timing). From round TOP_ECO_ROUNDS on the rounds are closing rounds (eco.tcl), and
+# they go on until one finds nothing to repair on its source, at most to round TOP_ECO_MAX_ROUNDS:
+# with four fixed rounds, the fourth round of the build at d15a42a left one pin 0.8 fF over its
+# capacitance limit (run clean_d15a42a_cont), and a trial fourth round that sized the pins within
+# its margin left another 5.3 fF over, on a net that its rerouting lengthened. The source of the
+# round that found nothing to repair, or the last round's result, becomes variant eco, which
+# sign-off and the own checks read. TOP_ECO_FIRST_ROUND and TOP_ECO_FIRST_SOURCE take the rounds up
+# again from a round's result in the same build folder.
 TOP_ECO_ROUNDS ?= 4
+TOP_ECO_MAX_ROUNDS ?= 7
+TOP_ECO_FIRST_ROUND ?= 1
+TOP_ECO_FIRST_SOURCE ?= base
+TOP_VARIANT_DIRS = results logs reports objects
 top-closed: top-final
+	$(MAKE) --no-print-directory top-eco-rounds
+
+top-eco-rounds:
 	@test $(TOP_ECO_ROUNDS) -ge 1 || { echo "TOP_ECO_ROUNDS must be at least 1"; exit 1; }
-	from=base; for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-	  variant=eco_round$$round; last=0; [ $$round = $(TOP_ECO_ROUNDS) ] && variant=eco && last=1; \
+	from=$(TOP_ECO_FIRST_SOURCE); round=$(TOP_ECO_FIRST_ROUND); \
+	while [ $$round -le $(TOP_ECO_MAX_ROUNDS) ]; do \
+	  variant=eco_round$$round; closing=0; [ $$round -ge $(TOP_ECO_ROUNDS) ] && closing=1; \
 	  signoff run $(TOP_ROOT)/signoff/mda_top.toml -D variant=$$from --only parasitics \
 	    --out $(TOP_ROOT)/build/signoff/mda_top_$${from}_extraction || exit 1; \
 	  $(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$$from TOP_ECO_VARIANT=$$variant \
-	    TOP_ECO_LAST_ROUND=$$last || exit 1; \
-	  from=$$variant; \
-	done
+	    TOP_ECO_CLOSING=$$closing || exit 1; \
+	  if [ -f $(TOP_BUILD)/results/ihp-sg13g2/mda_top/$$variant/eco_nothing_to_repair ]; then \
+	    echo "round $$round found nothing to repair on $$from"; break; fi; \
+	  from=$$variant; round=$$((round + 1)); \
+	done; \
+	[ $$round -le $(TOP_ECO_MAX_ROUNDS) ] || echo "round $(TOP_ECO_MAX_ROUNDS) was the last: $$from goes to sign-off as it is"; \
+	echo "variant eco is $$from"; \
+	for dir in $(TOP_VARIANT_DIRS); do \
+	  rm -rf $(TOP_BUILD)/$$dir/ihp-sg13g2/mda_top/eco; \
+	  cp -rp $(TOP_BUILD)/$$dir/ihp-sg13g2/mda_top/$$from $(TOP_BUILD)/$$dir/ihp-sg13g2/mda_top/eco || exit 1; \
+	done; \
+	echo "$$from" > $(TOP_BUILD)/results/ihp-sg13g2/mda_top/eco/eco_source.txt
 
 top-signoff: top-closed
 	signoff run signoff/mda_top.toml --out build/signoff/mda_top

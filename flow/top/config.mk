@@ -169,11 +169,12 @@ export TOP_RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
 export TOP_ECO_WIRE_CAP_SCALE ?= 1.62
 export TOP_ECO_SLEW_MARGIN ?= 10
 export TOP_ECO_CAP_MARGIN ?= 10
-# Set to 1 by the build for its last round, which sizes the drivers within the margin as well
-# (size_over_limit.tcl); the most pins it reads per check then.
-export TOP_ECO_LAST_ROUND ?= 0
+# Set to 1 by the build for its closing rounds, which size the drivers within the margin as well
+# (size_over_limit.tcl), keep long nets on near-critical paths (eco.tcl) and stop when there is
+# nothing to repair; the most pins read per check then.
+export TOP_ECO_CLOSING ?= 0
 export TOP_ECO_LIMIT_COUNT ?= 5000
-# In the last round, nets with more wire than this (fF, sign-off's extraction) on paths with less
+# In the closing rounds, nets with more wire than this (fF, sign-off's extraction) on paths with less
 # setup slack than this (ns) keep their cells through the timing repair (eco.tcl).
 export TOP_ECO_KEEP_WIRE_CAP ?= 150
 export TOP_ECO_KEEP_SLACK ?= 0.3

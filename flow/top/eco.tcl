@@ -72,6 +72,32 @@ foreach {corner file} [list slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast 
 }
 eco_report "before"
 
+# CLOSING ROUNDS
+# From round TOP_ECO_ROUNDS on, the build runs closing rounds until one finds nothing to repair
+# (top.mk). Such a round writes a mark and stops here: its source is the build's result, read on
+# the same extraction that sign-off makes of it. A pin that only a macro drives cannot be
+# repaired here and is not counted (FLW-0944).
+if {$::env(TOP_ECO_CLOSING)} {
+  source $::env(TOP_DIR)/limit_pins.tcl
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set repairable 0
+  foreach {kind name} [over_limit_pins 0] {
+    if {($kind eq "slew" && [macro_input $name] ne "") || [driver_of $kind $name] ne ""} { incr repairable }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set fanout [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
+  utl::info FLW 939 "closing round: setup $setup ns, hold $hold ns, $repairable pins over a slew or capacitance limit to repair, $fanout over fanout"
+  if {$setup >= 0 && $hold >= 0 && $repairable == 0 && $fanout == 0} {
+    set mark [open $::env(RESULTS_DIR)/eco_nothing_to_repair w]
+    puts $mark "setup $setup hold $hold"
+    close $mark
+    utl::info FLW 938 "nothing to repair: the round's source is the result"
+    exit 0
+  }
+}
+
 global_route -start_incremental
 source $::env(TOP_DIR)/clock_fanout.tcl
 # HOLD ON INPUT-PORT PATHS
@@ -114,18 +140,18 @@ foreach {endpoint start slack} $port_hold_pins {
 log_cmd repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN) -verbose
 source $::env(TOP_DIR)/size_over_limit.tcl
 
-# LONG NETS ON NEAR-CRITICAL PATHS, LAST ROUND
+# LONG NETS ON NEAR-CRITICAL PATHS, CLOSING ROUNDS
 # A net whose driver or load the repair changes is routed again, and a long one can come out
 # anywhere around the banks: net13684 (place13685, an sg13g2_buf_8 below bank pair 1, into seven
 # loads beside and above bank pair 2) read 287, 375, 505 and 335 fF of wire at sign-off's
 # extraction of the base and rounds 1 to 3, as each round resized one of its loads, and 591 fF
-# after a trial last round that sized place13679 up (round's own extraction: setup -0.130 ns
-# before the round, +0.024 ns estimated, -0.539 ns routed). Earlier rounds are timed again by the
-# round after them; the last is not, so in it the cells on such nets stay as they are and the
-# repair works on the rest of the path. The limits above are fixed first, on every net.
+# after a trial round 4 that sized place13679 up (round's own extraction: setup -0.130 ns before
+# the round, +0.024 ns estimated, -0.539 ns routed). In the closing rounds the cells on such nets
+# stay as they are and the repair works on the rest of the path, so that the rounds converge. The
+# limits above are fixed first, on every net.
 set kept_cells {}
 set kept_nets {}
-if {$::env(TOP_ECO_LAST_ROUND)} {
+if {$::env(TOP_ECO_CLOSING)} {
   set kept [dict create]
   foreach path_end [find_timing_paths -path_delay max -slack_max $::env(TOP_ECO_KEEP_SLACK) \
       -group_path_count 10000 -endpoint_path_count 1] {
@@ -149,11 +175,11 @@ if {$::env(TOP_ECO_LAST_ROUND)} {
   if {[llength $kept_cells]} { set_dont_touch $kept_cells }
   utl::info FLW 940 "[llength $kept_nets] nets over $::env(TOP_ECO_KEEP_WIRE_CAP) fF of wire on paths under $::env(TOP_ECO_KEEP_SLACK) ns kept with their [llength $kept_cells] cells"
 }
-# Nor does the last round remove buffers: that joins two routed nets into one to route again.
+# Nor do the closing rounds remove buffers: that joins two routed nets into one to route again.
 # With the kept cells the repair's first move was a removal, and its incremental global route
 # found no segment at a pin of the joined net (GRT-0703).
 set setup_args $::env(TOP_ECO_SETUP_ARGS)
-if {$::env(TOP_ECO_LAST_ROUND)} { lappend setup_args -skip_buffer_removal }
+if {$::env(TOP_ECO_CLOSING)} { lappend setup_args -skip_buffer_removal }
 repair_timing_helper -setup {*}$setup_args
 repair_timing_helper -hold
 if {[llength $kept_cells]} { unset_dont_touch $kept_cells }
