@@ -143,10 +143,10 @@ source $::env(TOP_DIR)/size_over_limit.tcl
 # LONG NETS ON NEAR-CRITICAL PATHS, CLOSING ROUNDS
 # A net whose driver or load the repair changes is routed again, and a long one can come out
 # anywhere around the banks: net13684 (place13685, an sg13g2_buf_8 below bank pair 1, into seven
-# loads beside and above bank pair 2) read 287, 375, 505 and 335 fF of wire at sign-off's
-# extraction of the base and rounds 1 to 3, as each round resized one of its loads, and 591 fF
-# after a trial round 4 that sized place13679 up (round's own extraction: setup -0.130 ns before
-# the round, +0.024 ns estimated, -0.539 ns routed). In the closing rounds the cells on such nets
+# loads beside and above bank pair 2) read 321, 420, 565 and 375 fF of wire at sign-off's
+# extraction of the base and rounds 1 to 3 (in round 2 with none of its cells changed), and 591 fF
+# after a trial round 4 whose repair sized one of its loads up, place13679 (round's own
+# extraction: setup -0.130 ns before the round, +0.024 ns estimated, -0.539 ns routed). In the closing rounds the cells on such nets
 # stay as they are and the repair works on the rest of the path, so that the rounds converge. The
 # limits above are fixed first, on every net.
 set kept_cells {}
