@@ -569,3 +569,26 @@ area is standard-cell area. A dash means the stage was not reached.
      - not run
      - --
      - top_ninth_pass.rst
+   * - tenth_a5a856a_round4: round 4 of a5a856a from clean_d15a42a_cont's round 3, sign-off stopped during DRC
+     - mda_top
+     - a5a856a (round 4)
+     - electrical fails (1 pin, _27676_/Y 305.3 fF against 300); 26 other checks pass, LVS clean; DRC not finished
+     - +0.033 (own extraction)
+     - 0
+     - +0.050
+     - --
+     - not finished
+     - --
+     - top_tenth_pass.rst
+   * - tenth_closing and tenth_closing_full: closing rounds 5 and 6 of 7e98470 on that result, then sign-off and the own
+       checks at bd30ee7
+     - mda_top
+     - bd30ee7 (rounds 1 and 2 d15a42a, 3 936c957, 4 a5a856a, 5 and 6 7e98470)
+     - SIGNOFF PASS, 31 checks; every own check passes
+     - +0.064
+     - 0
+     - +0.050
+     - --
+     - 0 markers
+     - 652,039
+     - top_tenth_pass.rst

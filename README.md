@@ -31,9 +31,10 @@ SIGNOFF PASS, 32 checks** (run margin_eco5_full, at 683e20e), with setup +0.154 
 pin over a slew or capacitance limit, DRC with 0 markers, LVS clean, and the record within 2% of `runs/signoff.csv`,
 whose top figures come from the same variant (run margin_eco5_rec). `signoff/pending` was then empty.
 
-`make signoff` now takes the routed top through four ECO rounds, each timed by sign-off's extraction of the round
+`make signoff` now takes the routed top through ECO rounds, each timed by sign-off's extraction of the round
 before (`top-closed`), since a round sees the nets it changes only on an estimate (on variant margin 11 pins were over a limit after
-one round, then 6, 1 and none).
+one round, then 6, 1 and none). Since 7e98470, rounds 4 and later are closing rounds that go on until one finds nothing
+to repair (at most round 7).
 
 Own checks on margin_eco5's netlists with the release's lane (each `make` target with the variant's results and sign-off
 run): flat timing in both modes at slow and fast (setup +0.154 ns, hold +0.002 ns inside a lane, update bus +0.199 ns at
@@ -65,12 +66,28 @@ extractions, and sign-off read setup +0.033 ns, hold +0.050 ns, with slack, cloc
 **electrical failing on one pin**: `u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.read_data[40]$_DFF_P_/Q` at 300.8 fF
 against 300 fF at slow. DRC, LVS and the rest of sign-off were not run on it.
 
+Closing ECO rounds (`runs/top_tenth_pass.rst`), tried in the same build folder from round 3's result: the round's step for
+pins over a limit read violators only, so its 10% margin never applied (that pin was at about 297 fF before round 4).
+A round 4 that sized the pins within the margin rerouted `net13684`, a net between two banks on the worst path, to
+591 fF and read -0.539 ns; with the cells of long near-critical nets kept and no buffer removed, it read +0.033 ns but
+sign-off found another pin, `_27676_/Y`, at 305.3 fF after the round had routed its net again. Since 7e98470 the rounds
+from round 4 on are closing rounds that go on until one finds nothing to repair on sign-off's extraction of its source
+(at most round 7). On this build round 5 buffered two drivers and round 6 found nothing to repair. Sign-off of the
+result (run tenth_closing_full, at bd30ee7, in the build folder of run clean_d15a42a): **SIGNOFF PASS, 31 checks** (lock
+not applicable outside the project's folder), setup +0.064 ns at slow, hold +0.050 ns at fast, recovery and removal met,
+no pin over a slew or capacitance limit, DRC 0 markers, LVS clean, record passed, cell area 652,039 um2, power
+52.62 mW, port skew 0.242 ns, clock slew 101 ps. Every own check passed on its netlists: four-state reset (6,970 cycles),
+both latencies, scan shift, TopMetal2 spacing, idle ratio (9.62%, 9.62%, 10.42%), flat timing (setup +0.064 ns, hold
++0.002 ns inside a lane, update bus +0.161 ns at fast, every loaded driver annotated), clock tree and IR sum (0.075%
+VDD, 0.076% VSS in the lane; 0.035% and 0.042% in the top); the hand-off views were written. This build is assembled
+from three commits' rounds and is not one uninterrupted `make signoff`.
+
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | release 1.0 (8581836), lane sign-off |
-| core clock, top | as above | release: setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast); since then setup +0.154 ns (slow), hold +0.047 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes setup +0.154 ns, hold +0.002 ns (inside a lane), update bus hold +0.199 ns at fast; clean build: setup +0.056 ns (slow), hold +0.045 ns (fast), flat hold +0.002 ns inside a lane, update bus +0.160 ns | release 1.0 (8581836), top sign-off after the ECO round; variant margin_eco5 (b7f0bec, four ECO rounds, the last two of 57819d3), run margin_eco5_full and its own checks; clean build of 3c9fe8d, last round of 21df3f3, run clean_3c9fe8d_full |
+| core clock, top | as above | release: setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast); since then setup +0.154 ns (slow), hold +0.047 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes setup +0.154 ns, hold +0.002 ns (inside a lane), update bus hold +0.199 ns at fast; clean build: setup +0.056 ns (slow), hold +0.045 ns (fast), flat hold +0.002 ns inside a lane, update bus +0.160 ns; closing rounds: setup +0.064 ns (slow), hold +0.050 ns (fast), flat hold +0.002 ns inside a lane, update bus +0.161 ns | release 1.0 (8581836), top sign-off after the ECO round; variant margin_eco5 (b7f0bec, four ECO rounds, the last two of 57819d3), run margin_eco5_full and its own checks; clean build of 3c9fe8d, last round of 21df3f3, run clean_3c9fe8d_full; build of run clean_d15a42a with the closing rounds of 7e98470, run tenth_closing_full |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
@@ -135,17 +152,27 @@ levels SIGNOFF PASS from a fresh clone and every own check passing on its netlis
 that the build showed fixed (a diode on a net that the repair removed, macro bus pins over their slew limit, hold on an
 input-port path).
 
-Open (`signoff/pending` holds one row: the top's electrical miss of run clean_d15a42a_cont):
+Open (`signoff/pending` is empty):
 
-- `make signoff` from a clean checkout as one uninterrupted command giving SIGNOFF PASS for the top. The clean build of
-  3c9fe8d passed in three parts (`runs/top_eighth_pass.rst`); the uninterrupted run at d15a42a stopped in its third ECO
-  round (`runs/top_ninth_pass.rst`), whose faults are fixed in 936c957, which has not run end to end.
-- An ECO round can lose setup in its routing: round 2 of run clean_d15a42a read +0.023 ns on its estimate and -0.672 ns
-  once routed, with a net of the worst path 145 fF longer although none of its cells changed. The round does not yet
-  hold the nets that it did not change, nor check its result before the next round.
+- `make signoff` from a clean checkout as one uninterrupted command giving SIGNOFF PASS for the top. Its parts have
+  passed: the build of run clean_d15a42a up to round 2, round 3 at 936c957, round 4 at a5a856a and the closing rounds at
+  7e98470 (`runs/top_tenth_pass.rst`). Measured on those runs, the whole command takes about 6 h 40 min at 8 threads:
+  18 min for the lane, 2 h 28 min for the top to its finished base (1 h 41 min of it detailed routing), about 3 h 15 min
+  for rounds 1 to 6 (their detailed routing 39, 56, 14 and 21 min in rounds 1 to 4), 35 to 50 min for the top's
+  sign-off and about 10 min for the own checks after it and the hand-off views.
+- `net13684` (driver `place13685` below one bank, seven loads beside and above the next) is routed round the banks,
+  and its wire changed from 321 to 591 fF between routings. The closing rounds keep its cells; its placement is not
+  fixed.
 
 Weaknesses:
 
+- An ECO round's routing can lose setup or push a pin over its limit on nets that it did not mean to change (round 2
+  of run clean_d15a42a: -0.334 to -0.672 ns; the trial rounds 4 of `runs/top_tenth_pass.rst`: -0.539 ns, and 305.3 fF
+  on `_27676_/Y`). The closing rounds read each result again on sign-off's extraction and stop only when nothing is
+  left to repair; if round 7 still leaves something, the build goes to sign-off as it is and sign-off fails.
+- The closing rounds' stop reads setup, hold, slew, capacitance and fanout on sign-off's extraction with the flow's
+  timer and constraints; sign-off chose a different reference register for the input delays (above) and read setup
+  +0.064 ns where the round read +0.034 ns, so the two can differ by some tens of picoseconds.
 - The signed-off top (variant margin_eco5) was built from the release's clock tree and four ECO rounds run one by one,
   not by `make signoff`. Builds up to 80e1328 were new samples of both levels (the clean rebuild at 0f8d480 read
   setup -0.434 ns before its ECO round): the edge diodes were created in the order of their nets' handles, that is of
@@ -232,6 +259,7 @@ lane-views lane-signoff`, `make top-synth top-floorplan top-place top-cts top-ro
 scan-shift clock-tree tm2-spacing ir-total bench-random prove-last-bin collisions`), the integration figures (`make
 lane-clock-insertion lane-pin-order size-breakdown`), the hand-off views (`make handoff`), `make top-tree-variant` (the
 tree and global route again from a placed top, in a flow variant of its own, with the clock report after each), `make top-eco` (one scripted repair round on the routed top, in
-a flow variant of its own; `make top-closed` runs `TOP_ECO_ROUNDS`, 4 by default, each timed by sign-off's extraction of
-the one before) and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and every own
+a flow variant of its own; `make top-closed` runs the rounds, each timed by sign-off's extraction of the one before,
+with closing rounds from `TOP_ECO_ROUNDS` (4) on until one finds nothing to repair, at most to `TOP_ECO_MAX_ROUNDS` (7),
+and `make top-eco-rounds TOP_ECO_FIRST_ROUND=N TOP_ECO_FIRST_SOURCE=eco_roundM` takes them up again in a build folder) and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and every own
 check (each own check's log is `build/signoff/own_<check>.log`). `signoff/pending` lists every sign-off item that fails today and the own checks that fail, with their figures.
