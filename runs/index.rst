@@ -592,3 +592,14 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0 markers
      - 652,039
      - top_tenth_pass.rst
+   * - drt6_base: the top's base detailed routing again at 6 threads from clean_d15a42a's global route
+     - mda_top
+     - a5a856a (route stage as at d15a42a)
+     - routed database equal to clean_d15a42a's byte for byte
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_tenth_pass.rst

@@ -118,6 +118,16 @@ clock tree, IR sum (lane 0.075% VDD and 0.076% VSS, top 0.035% and 0.042%). ``ma
 
 The layout picture is ``top_routed_tenth.png`` (``scripts/layout_png.py``, Metal3 to TopMetal2).
 
+Detailed routing and the thread count
+-------------------------------------
+
+The top's base detailed routing was run again from its global route at 6 threads (variant ``drt6``, run drt6_base,
+14:40 to 16:10, beside the runs above at a lower priority): the routed database (``5_2_route.odb``) equals the one
+that clean_d15a42a routed at 8 threads byte for byte, with the same violation count at each of the router's 29
+iterations. The router's own time was 3,567 s at 6 threads against 3,767 s at 8 threads in clean_d15a42a (beside the
+lane's sign-off and a continuous-integration run), so more threads would not shorten the build much: its later
+iterations run on one thread for minutes at a time.
+
 What this shows and what it does not
 ------------------------------------
 
