@@ -80,7 +80,8 @@ no pin over a slew or capacitance limit, DRC 0 markers, LVS clean, record passed
 both latencies, scan shift, TopMetal2 spacing, idle ratio (9.62%, 9.62%, 10.42%), flat timing (setup +0.064 ns, hold
 +0.002 ns inside a lane, update bus +0.161 ns at fast, every loaded driver annotated), clock tree and IR sum (0.075%
 VDD, 0.076% VSS in the lane; 0.035% and 0.042% in the top); the hand-off views were written. This build is assembled
-from three commits' rounds and is not one uninterrupted `make signoff`.
+from three commits' rounds and is not one uninterrupted `make signoff`. CI on a fresh clone of 12a5a43 with an empty
+home: 10 passed, 0 failed (11 min 40 s).
 
 ## Targets and measured results
 
