@@ -603,3 +603,14 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_tenth_pass.rst
+   * - chk_rounds: rounds 1, 2 and 3 again at 12a5a43 from clean_d15a42a's sources and extractions
+     - mda_top
+     - 12a5a43
+     - each round's 6_final.odb and 6_final.v equal to the original's byte for byte
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_tenth_pass.rst

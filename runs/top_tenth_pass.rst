@@ -132,9 +132,12 @@ What this shows and what it does not
 ------------------------------------
 
 - The build is assembled: base and rounds 1 and 2 by ``make signoff`` at d15a42a (run clean_d15a42a), round 3 by
-  936c957 (run clean_d15a42a_cont), round 4 by a5a856a and rounds 5 and 6 by 7e98470. The code of rounds 1 to 3 has
-  not changed in effect since (the closing-round code runs only from round 4 on; the listing with margin 0 reads the
-  same violators as before), and the top's build has repeated byte for byte up to its routed base since 80e1328, so an
-  uninterrupted ``make signoff`` at 7e98470 or later is expected to reach the same result. That run has not been made.
+  936c957 (run clean_d15a42a_cont), round 4 by a5a856a and rounds 5 and 6 by 7e98470. Rounds 1, 2 and 3 were run again
+  at 12a5a43 from the same sources and extractions, into variants ``chk_round1`` to ``chk_round3`` (run chk_rounds,
+  16:15 to 16:57, beside one another): each ``6_final.odb`` and ``6_final.v`` equals the original round's byte for
+  byte (the GDS files differ in bytes). The closing-round code that round 4 runs has changed since a5a856a only by the
+  check at its start, which reads and changes nothing, and rounds 5 and 6 only by comments. The top's build has
+  repeated up to its routed base since 80e1328 (equal DEF), and the lane byte for byte. So an uninterrupted
+  ``make signoff`` at 12a5a43 or later is expected to reach this result; that run has not been made.
 - ``net13684`` is a placement fault: a driver two banks away from its loads. The closing rounds keep its route; they do
   not move the cells.

@@ -157,7 +157,8 @@ Open (`signoff/pending` is empty):
 
 - `make signoff` from a clean checkout as one uninterrupted command giving SIGNOFF PASS for the top. Its parts have
   passed: the build of run clean_d15a42a up to round 2, round 3 at 936c957, round 4 at a5a856a and the closing rounds at
-  7e98470 (`runs/top_tenth_pass.rst`). Measured on those runs, the whole command takes about 6 h 40 min at 8 threads:
+  7e98470 (`runs/top_tenth_pass.rst`); rounds 1 to 3 run again at 12a5a43 from the same sources gave the same databases
+  byte for byte (run chk_rounds). Measured on those runs, the whole command takes about 6 h 40 min at 8 threads:
   18 min for the lane, 2 h 28 min for the top to its finished base (1 h 41 min of it detailed routing), about 3 h 15 min
   for rounds 1 to 6 (their detailed routing 39, 56, 14 and 21 min in rounds 1 to 4), 35 to 50 min for the top's
   sign-off and about 10 min for the own checks after it and the hand-off views.
