@@ -3,10 +3,10 @@ Integration notes
 
 Peregrine-MDA is handed to the chip as one hard block, ``mda_top``, 4,968.96 x 1,666.98 um. It holds four placements of one
 hardened lane, ``mda_lane`` (1,840.32 x 782.46 um), two on each side of a spine with the crossbar, the eight banks, the result
-unit, the sequencer and the AXI4-Lite register port. The lane is signed off on the frozen RTL (SIGNOFF PASS, run
-lane-build-8, and again in release 1.0 with the same netlist). The top is not signed off. Release 1.0 (``make signoff`` at
-8581836) routes it to GDS with no DRC marker and a clean LVS, and it fails sign-off in setup, recovery, slew and
-capacitance. The open items are listed at the end of these notes.
+unit, the sequencer and the AXI4-Lite register port. Both levels are signed off: ``make signoff`` from a
+fresh clone of 0203497 (run clean_0203497) gave SIGNOFF PASS for the lane (29 checks, on the frozen RTL, with the netlist
+of lane-build-8) and for the top (31 checks), with every own check of the project passing and the views below written. The
+remaining weaknesses are listed at the end of these notes.
 
 Run names are those of the table of runs.
 
@@ -290,9 +290,10 @@ shift mode the tester drives both pins at 40 ns with their rising edges aligned.
 Inside the block one tree from ``clk`` feeds the four lane clock pins, the banks and the spine's registers, and ``axi_clk``'s
 own tree is balanced to ``clk`` at the registers that exchange data. Every port budget of the top is counted from the mean
 register clock arrival of its clock, so the chip's registers that talk to the block must be clocked in balance with that mean.
-At sign-off of release 1.0 (extracted) the ``clk`` registers are clocked at a mean of 3.403 ns after the port at the slow
-corner, 2.155 ns at typical and 1.471 ns at fast, and the ``axi_clk`` registers at 3.437, 2.165 and 1.464 ns. Every port
-register lies within 0.21 ns of its clock's mean at slow (0.202 ns on ``clk``, 0.204 ns on ``axi_clk``).
+At sign-off of run clean_0203497 (extracted) the ``clk`` registers are clocked at a mean of 3.447 ns after the port at
+the slow corner, 2.176 ns at typical and 1.480 ns at fast, and the ``axi_clk`` registers at 3.695, 2.352 and 1.615 ns.
+In functional mode every port register lies within 0.22 ns of its clock's mean at slow (0.214 ns on ``clk``, 0.166 ns
+on ``axi_clk``); in shift mode, where the scan ports count as well, within 0.243 ns (0.242 ns on ``clk``).
 
 Resets
 ~~~~~~
@@ -426,8 +427,8 @@ straps, horizontal lines 4.0 um wide in VDD and VSS pairs 5.0 um apart every 50.
 centred in the channel between the lanes. Beneath them the top's TopMetal1 runs upright in pairs of 3.2 um lines, about every
 50 um, through the spine and the two side strips.
 
-The top's share of the 3% IR-drop limit is 1.5% a rail. The sign-off of release 1.0 read 0.044% on VDD and 0.046% on VSS,
-and ``make ir-total`` added the lane's drop to 0.119% and 0.123%. These figures are
+The top's share of the 3% IR-drop limit is 1.5% a rail. The sign-off of run clean_0203497 read 0.035% on VDD
+and 0.042% on VSS, and ``make ir-total`` added the lane's drop to 0.110% and 0.118%. These figures are
 static and take the supplies as ideal at every TopMetal2 pin shape. The limit covers the block from
 its TopMetal2 pins down, and the drop of the chip's grid up to those pins is not in it.
 
@@ -449,14 +450,12 @@ What the chip must provide
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The top is not signed off, and so neither is the subsystem. Each of its failing sign-off items stands in the project's
-pending list. In short:
+Both levels pass sign-off, and the project's pending list is empty. In short:
 
-- Setup at the slow corner misses by 1.591 ns on 180 endpoints of release 1.0, on the banks' ``update_ready`` fanout
-  trees and long single-strength nets, and recovery by 0.290 ns on 22 endpoints of the reset tree into the banks; 15 pins
-  are over the slew limit and 17 over the capacitance limit there. Hold and removal are met in every mode and corner, in
-  sign-off and in flat timing of both levels.
-- DRC (0 markers), LVS, gate-level simulation from random starts and the crossings check pass in release 1.0.
+- The top's setup margin at the slow corner is +0.064 ns (run clean_0203497), on the path from a bank's
+  ``update_ready`` to its neighbour's sum; hold is +0.050 ns at fast in the top and +0.002 ns inside a lane in flat timing.
+- ``net13684``, on paths of that kind in sign-off's setup report (399 fF at slow), runs from a driver below one bank to
+  loads beside and above the next, round the banks; its placement is not fixed, and its wire changed between routings.
 - The lane's timing rests on the flow platform's standard-cell Liberty (revision 0.1.3). With the kit's revision 0.1.4,
   lane-build-3 read -0.153 ns of setup at the slow corner, and the frozen lane was not timed with it.
 - The lane's hold at the fast corner passes by 1.6 ps (release 1.0).
@@ -506,5 +505,5 @@ has all three corners, so no figure rests on a typical-only model.
 
 The lane's views were built and checked from lane-build-8: the GDS, the LEF and the netlists equal the flow's and
 sign-off's, the Liberty has the LEF's 287 pins and every fast clock-to-output arc is shorter than its slow one, and every
-connected net has parasitics in each SPEF. Release 1.0 built the views of both levels from its routed databases (the top's
-after its ECO round); the top's views carry its sign-off misses (setup, recovery, slew and capacitance at slow).
+connected net has parasitics in each SPEF. Run clean_0203497 built the views of both levels from its routed databases (the top's
+after its ECO rounds), both of which passed sign-off.

@@ -614,3 +614,26 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_tenth_pass.rst
+   * - clean_0203497: ``make signoff`` on a fresh clone of 0203497, empty build folder and home, 8 threads, uninterrupted
+       (3 h 51 min, exit 0)
+     - mda_lane
+     - 0203497
+     - SIGNOFF PASS, 29 checks
+     - +0.470
+     - 0
+     - +0.002
+     - --
+     - 0 markers
+     - 398,566
+     - top_eleventh_pass.rst
+   * - clean_0203497 (the same run)
+     - mda_top
+     - 0203497 (six rounds, round 6 found nothing to repair; every database equal to the tenth pass's)
+     - SIGNOFF PASS, 31 checks; every own check passes; hand-off views written
+     - +0.064
+     - 0
+     - +0.050
+     - --
+     - 0 markers
+     - 652,039
+     - top_eleventh_pass.rst

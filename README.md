@@ -5,103 +5,65 @@ Peregrine-MDA is the modulation distortion analyzer of a four-receiver vector ne
 one complex bin per cycle. The top (`mda_top`) accumulates the cross spectra in eight 256x64 banks, fits each bin's linear gain
 and sums the in-band EVM and notch NPR totals, with a record sequencer and an AXI4-Lite register port.
 
-![Routed top of release 1.0, Metal3 to TopMetal2: four lanes around the bank spine](runs/release_top_routed.png)
+![Routed top of run clean_0203497, Metal3 to TopMetal2: four lanes around the bank spine](runs/top_routed_clean_0203497.png)
 
-Release 1.0 is commit 8581836: `make signoff` from a fresh clone with an empty build folder, run once in 275.6 minutes
-(`runs/top_fifth_pass.rst`), which also built the hand-off views of both levels. The design is **not signed off**:
+## Status
 
-- `mda_lane`: **SIGNOFF PASS** (setup +0.470 ns, hold +0.002 ns, DRC and LVS clean), and SIGNOFF PASS with `--release`.
-- `mda_top`: **SIGNOFF FAIL**, 27 checks pass (DRC with 0 markers, LVS, clocks, gate-level simulation, crossings,
-  equivalence, antenna, IR, power, hold and removal in every mode and corner). Open: setup -1.591 ns at the slow corner
-  (180 endpoints, TNS -90.7 ns), recovery -0.290 ns on the reset tree (22 endpoints), 15 slew and 17 capacitance misses
-  on the same long nets, and the record. The DRC check failed only because 8581836 still listed a pending DRC row with no
-  marker left under it; the row is removed since. With `--release` the top fails the same four checks.
-- Own checks on the release's final netlists: four-state reset, both latencies, scan shift, clock tree, TopMetal2
-  spacing, IR sum and the idle ratio pass; flat timing fails only the top's setup miss.
+`make signoff` from a fresh clone of 0203497, with an empty build folder and an empty home, ran once, uninterrupted, in
+3 h 51 min at 8 threads and exited 0 (run clean_0203497, `runs/top_eleventh_pass.rst`, excerpts in
+`runs/clean_0203497_excerpt.txt`):
 
-Each miss is a row of `signoff/pending`. The release's figures below come from 8581836.
+- `mda_lane`: **SIGNOFF PASS, 29 checks**: setup +0.470 ns at slow, hold +0.002 ns at fast, DRC 0 markers, LVS clean,
+  record passed.
+- `mda_top`: **SIGNOFF PASS, 31 checks** (lock not applicable outside the project's folder): setup +0.064 ns at slow,
+  hold +0.050 ns at fast, recovery and removal met in both modes, no pin over a slew, capacitance or fanout limit, DRC 0
+  markers, LVS clean, record passed; cell area 652,039 um2, power 52.62 mW, port skew 0.242 ns, register clock slew
+  101 ps at typical, static IR drop 0.042%.
+- Every own check exited 0 on the final netlists, GDS and sign-off reports: four-state reset (6,970 cycles), both
+  latencies, scan shift (21 top and 4 lane chains), TopMetal2 spacing, idle ratio (9.62% after DONE, 9.62% armed,
+  10.42% in a pause), flat timing (setup +0.064 ns, hold +0.002 ns inside a lane, update bus +0.161 ns at fast, every
+  loaded driver annotated), clock tree, and IR sum (0.110% VDD, 0.118% VSS over both levels).
+- `make handoff` wrote the views of both levels.
 
-Since the release (`runs/top_sixth_pass.rst`, `runs/top_seventh_pass.rst`): the top's global-route stage repairs setup
-to a margin of 0.8 ns, the distance between the release's global-route estimate and its extraction, and the ECO round
-changes only what sign-off's own parasitics show over a limit. It keeps the antenna diodes out of the resizer's fanout
-count, repairs setup by sizing and pin swaps alone, and sizes up drivers that stay over their limits.
-Built from the release's clock tree (flow variant `margin`, b7f0bec) and finished by four such rounds (variants
-`margin_eco2` to `margin_eco5`, the last two with the round of 57819d3; not a release run), **the top is signed off:
-SIGNOFF PASS, 32 checks** (run margin_eco5_full, at 683e20e), with setup +0.154 ns at slow, hold +0.047 ns at fast, no
-pin over a slew or capacitance limit, DRC with 0 markers, LVS clean, and the record within 2% of `runs/signoff.csv`,
-whose top figures come from the same variant (run margin_eco5_rec). `signoff/pending` was then empty.
+The top goes through six ECO rounds in that build, each timed by sign-off's extraction of the one before; round 6 found
+nothing to repair, so round 5's result is what sign-off reads. Every database of the run, from the lane to the top's
+last round, is equal byte for byte to the build that the tenth pass signed off in parts (`runs/top_tenth_pass.rst`).
+`signoff/pending` is empty.
 
-`make signoff` now takes the routed top through ECO rounds, each timed by sign-off's extraction of the round
-before (`top-closed`), since a round sees the nets it changes only on an estimate (on variant margin 11 pins were over a limit after
-one round, then 6, 1 and none). Since 7e98470, rounds 4 and later are closing rounds that go on until one finds nothing
-to repair (at most round 7).
+History, each with its run record:
 
-Own checks on margin_eco5's netlists with the release's lane (each `make` target with the variant's results and sign-off
-run): flat timing in both modes at slow and fast (setup +0.154 ns, hold +0.002 ns inside a lane, update bus +0.199 ns at
-fast, every loaded driver annotated), four-state reset (6,970 cycles), both latencies, clock tree, TopMetal2 spacing,
-idle ratio (9.55%, 9.55%, 10.35%) and IR sum (0.117% VDD, 0.115% VSS) pass, and scan shift passes through the top's 21 chains and the lane's 4.
-
-`make signoff` from a clean checkout (`runs/top_eighth_pass.rst`, run clean_3c9fe8d): a fresh clone of 3c9fe8d with an
-empty build folder and an empty home, at 8 threads. The lane: **SIGNOFF PASS, 29 checks** (setup +0.470 ns, hold
-+0.002 ns, DRC 0, record passed). The top's build stopped in its second ECO round on a fault of the round (FLW-0997,
-fixed in 86198f0); rounds 2 to 4 then ran in the same build folder, and the first sign-off of the top failed electrical
-(three SRAM inputs over their 0.595 ns slew limit, which the round's pin lookup had missed) and slack (hold -0.010 ns,
-`s_axi_rready` into `u_axi_regs.state[0]`). Both were fixed in the round (67f4818, 677b3df, 21df3f3), the last round
-ran again from round 3's result, and the rest of the recipe ran on it (run clean_3c9fe8d_full): **SIGNOFF PASS, 31 checks** (lock not applicable outside the project's folder), setup +0.056 ns at slow, hold +0.045 ns at fast, no pin over a slew or capacitance limit, DRC 0 markers, LVS clean, record passed, cell area 652,032 um2, power 52.61 mW.
-Own checks on its netlists: four-state reset (6,970 cycles), both latencies, scan shift (21 top and 4 lane chains), TopMetal2 spacing, idle ratio (9.62%, 9.62%, 10.42%), flat timing (setup +0.056 ns, hold +0.002 ns inside a lane, update bus +0.160 ns at fast, every loaded driver annotated), clock tree and IR sum (0.110% VDD, 0.118% VSS) pass.
-The hand-off views were written too (exit 0). So the build is signed off, but not by one uninterrupted `make signoff`: it ran in three parts, with its last round run
-twice, and `make signoff` at 21df3f3 has not run from a clean checkout end to end.
-CI on a fresh clone with an empty home: 10 passed, 0 failed, at 3c9fe8d (14 min 36 s) and at bee42d5, which holds every change of the ECO round (15 min 7 s).
-
-`make signoff` from a clean checkout, uninterrupted, at d15a42a (`runs/top_ninth_pass.rst`, run clean_d15a42a, 07:48
-to 12:35, 8 threads): the lane **SIGNOFF PASS, 29 checks**, with the same figures and the same routed database, byte for
-byte, as the eighth pass; the top's build equalled the eighth pass's up to its routed base, then **stopped in its third
-ECO round** on a fault of the round's step for pins over a limit (an SRAM output at its capacitance limit taken for a
-cell's), so the top's sign-off and the own checks had no database, and `make` ended with exit 2. The top is not
-signed off by that run. Its second round had taken setup from -0.334 ns to -0.672 ns once routed (a net of the worst
-path came out of the round's routing 145 fF longer; cause not established). The fault is fixed (a5f87c2, 936c957);
-rounds 3 and 4 with the fixes, run after the stop in the same build folder (not part of the uninterrupted run; run
-clean_d15a42a_cont, sign-off's timing checks only) took setup from -0.671 to -0.130 and +0.023 ns on their own
-extractions, and sign-off read setup +0.033 ns, hold +0.050 ns, with slack, clocks, corners and sdc passing, and
-**electrical failing on one pin**: `u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.read_data[40]$_DFF_P_/Q` at 300.8 fF
-against 300 fF at slow. DRC, LVS and the rest of sign-off were not run on it.
-
-Closing ECO rounds (`runs/top_tenth_pass.rst`), tried in the same build folder from round 3's result: the round's step for
-pins over a limit read violators only, so its 10% margin never applied (that pin was at about 297 fF before round 4).
-A round 4 that sized the pins within the margin rerouted `net13684`, a net between two banks on the worst path, to
-591 fF and read -0.539 ns; with the cells of long near-critical nets kept and no buffer removed, it read +0.033 ns but
-sign-off found another pin, `_27676_/Y`, at 305.3 fF after the round had routed its net again. Since 7e98470 the rounds
-from round 4 on are closing rounds that go on until one finds nothing to repair on sign-off's extraction of its source
-(at most round 7). On this build round 5 buffered two drivers and round 6 found nothing to repair. Sign-off of the
-result (run tenth_closing_full, at bd30ee7, in the build folder of run clean_d15a42a): **SIGNOFF PASS, 31 checks** (lock
-not applicable outside the project's folder), setup +0.064 ns at slow, hold +0.050 ns at fast, recovery and removal met,
-no pin over a slew or capacitance limit, DRC 0 markers, LVS clean, record passed, cell area 652,039 um2, power
-52.62 mW, port skew 0.242 ns, clock slew 101 ps. Every own check passed on its netlists: four-state reset (6,970 cycles),
-both latencies, scan shift, TopMetal2 spacing, idle ratio (9.62%, 9.62%, 10.42%), flat timing (setup +0.064 ns, hold
-+0.002 ns inside a lane, update bus +0.161 ns at fast, every loaded driver annotated), clock tree and IR sum (0.075%
-VDD, 0.076% VSS in the lane; 0.035% and 0.042% in the top); the hand-off views were written. This build is assembled
-from three commits' rounds and is not one uninterrupted `make signoff`. CI on a fresh clone of 12a5a43 with an empty
-home: 10 passed, 0 failed (11 min 40 s).
+- Release 1.0 (8581836, `runs/top_fifth_pass.rst`): the lane signed off, also with `--release`; the top SIGNOFF FAIL on
+  setup (-1.591 ns at slow), recovery, 32 slew and capacitance misses and the record, with DRC clean, LVS clean and the
+  clock structure of the top in place (`runs/top_clock_tree.rst`).
+- Setup margin at global route and an ECO round that changes only what sign-off's parasitics show
+  (`runs/top_sixth_pass.rst`, `runs/top_seventh_pass.rst`): variant margin_eco5, built from the release's tree by four
+  rounds run one by one, SIGNOFF PASS (run margin_eco5_full).
+- The rounds as part of `make signoff` (`runs/top_eighth_pass.rst`, `runs/top_ninth_pass.rst`): clean builds of 3c9fe8d
+  and d15a42a; each stopped on a fault of a round, which was fixed, and was finished in parts.
+- Closing rounds (`runs/top_tenth_pass.rst`): a last round's own rerouting could push a pin over its limit, so from
+  round 4 on the rounds go on until one finds nothing to repair (at most round 7); the build assembled from the rounds
+  of several commits passed sign-off (run tenth_closing_full).
+- One uninterrupted `make signoff` at 0203497 (this section).
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | release 1.0 (8581836), lane sign-off |
-| core clock, top | as above | release: setup -1.591 ns (slow, 180 endpoints), recovery -0.290 ns (slow, 22 endpoints), hold +0.037 ns (fast); since then setup +0.154 ns (slow), hold +0.047 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes setup +0.154 ns, hold +0.002 ns (inside a lane), update bus hold +0.199 ns at fast; clean build: setup +0.056 ns (slow), hold +0.045 ns (fast), flat hold +0.002 ns inside a lane, update bus +0.160 ns; closing rounds: setup +0.064 ns (slow), hold +0.050 ns (fast), flat hold +0.002 ns inside a lane, update bus +0.161 ns | release 1.0 (8581836), top sign-off after the ECO round; variant margin_eco5 (b7f0bec, four ECO rounds, the last two of 57819d3), run margin_eco5_full and its own checks; clean build of 3c9fe8d, last round of 21df3f3, run clean_3c9fe8d_full; build of run clean_d15a42a with the closing rounds of 7e98470, run tenth_closing_full |
+| core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | run clean_0203497, lane sign-off (the same in release 1.0) |
+| core clock, top | as above | setup +0.064 ns (slow), hold +0.050 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes: setup +0.064 ns, hold +0.002 ns (inside a lane), update bus hold +0.161 ns at fast. Release 1.0 missed setup by 1.591 ns; the steps between are in the run records named under Status | run clean_0203497, top sign-off and `make flat-timing` |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
 | lane utilization at RTL freeze | 52% | 51.86% on the fixed outline (1,840.32 x 782.46 um) at the frozen netlist | runs: lane-build-8 |
 | plain channel between lanes | at most 60 um | 56.70 um | `make top-check-floorplan` |
-| top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.43 ns over the top's and lanes' registers at global route (top-build-4); 0.465 ns in the release's final estimate (3.306 to 3.771 ns); at sign-off, port skew 0.202 ns (`clk`) and 0.204 ns (`axi_clk`) at slow, register clock slew 95 ps at typical (limit 150) | runs: top-build-4 (variant clone); release 1.0 (8581836) |
+| top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.43 ns over the top's and lanes' registers at global route (top-build-4); on the final database at slow, 3.375 to 3.874 ns (0.499 ns) over the top's `clk` registers and the lanes' registers; at sign-off, port skew 0.242 ns, register clock slew 101 ps at typical (limit 150) | runs: top-build-4 (variant clone); run clean_0203497, top sign-off and `make clock-tree` |
 | die area | lane at most 1,440,000 um2, top at most 8,283,200 um2 | lane 1,439,977 um2, top 8,283,157 um2 | outlines of lane-build-8 and top-build-3 |
 | lane size | planned 34,000 cells | 27,184 logic cells synthesized (35,439 with buffers and ties) | runs: lane-build-8 |
-| idle standard-cell power | at most 15% of the workload's | 9.55% after DONE, 9.55% armed, 10.35% in a pause (routed netlists of the release, 99.4% of pins annotated) | release 1.0 (8581836), `make idle-ratio` |
-| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.044% (VDD), 0.046% (VSS); added, 0.119% and 0.123% | release 1.0 (8581836); `make ir-total` |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function` |
-| coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function` |
-| sign-off | SIGNOFF PASS at every level | lane PASS (also with `--release`); top FAIL in the release (slack, electrical, record, and DRC on a stale pending row); variant margin_eco5: top SIGNOFF PASS, 32 checks; clean build: lane SIGNOFF PASS (29), top SIGNOFF PASS (31, lock not applicable); uninterrupted `make signoff` at d15a42a: lane SIGNOFF PASS (29), top stopped in its third ECO round | release 1.0 (8581836); run margin_eco5_full (683e20e); runs clean_3c9fe8d and clean_3c9fe8d_full; run clean_d15a42a |
+| idle standard-cell power | at most 15% of the workload's | 9.62% after DONE, 9.62% armed, 10.42% in a pause (routed netlists, 99.4% of pins annotated) | run clean_0203497, `make idle-ratio` |
+| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.035% (VDD), 0.042% (VSS); added, 0.110% and 0.118% | run clean_0203497, sign-off of both levels and `make ir-total` |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function`; the same in run clean_0203497 |
+| coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function`; the same in run clean_0203497 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks, lock not applicable outside the project's folder), from one uninterrupted `make signoff` on a fresh clone | run clean_0203497 (0203497) |
 
 Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 7ff5fb4 (first frozen at 6faf488,
 then changed three times for the reasons that the specification lists under RTL freeze).
@@ -153,15 +115,12 @@ levels SIGNOFF PASS from a fresh clone and every own check passing on its netlis
 that the build showed fixed (a diode on a net that the repair removed, macro bus pins over their slew limit, hold on an
 input-port path).
 
+Closed by run clean_0203497 (`runs/top_eleventh_pass.rst`): `make signoff` from a clean checkout, as one
+uninterrupted command, gives SIGNOFF PASS for both levels, every own check passes and the hand-off views are written
+(3 h 51 min at 8 threads).
+
 Open (`signoff/pending` is empty):
 
-- `make signoff` from a clean checkout as one uninterrupted command giving SIGNOFF PASS for the top. Its parts have
-  passed: the build of run clean_d15a42a up to round 2, round 3 at 936c957, round 4 at a5a856a and the closing rounds at
-  7e98470 (`runs/top_tenth_pass.rst`); rounds 1 to 3 run again at 12a5a43 from the same sources gave the same databases
-  byte for byte (run chk_rounds). Measured on those runs, the whole command takes about 6 h 40 min at 8 threads:
-  18 min for the lane, 2 h 28 min for the top to its finished base (1 h 41 min of it detailed routing), about 3 h 15 min
-  for rounds 1 to 6 (their detailed routing 39, 56, 14 and 21 min in rounds 1 to 4), 35 to 50 min for the top's
-  sign-off and about 10 min for the own checks after it and the hand-off views.
 - `net13684` (driver `place13685` below one bank, seven loads beside and above the next) is routed round the banks,
   and its wire changed from 321 to 591 fF between routings. The closing rounds keep its cells; its placement is not
   fixed.
@@ -175,19 +134,17 @@ Weaknesses:
 - The closing rounds' stop reads setup, hold, slew, capacitance and fanout on sign-off's extraction with the flow's
   timer and constraints; sign-off chose a different reference register for the input delays (above) and read setup
   +0.064 ns where the round read +0.034 ns, so the two can differ by some tens of picoseconds.
-- The signed-off top (variant margin_eco5) was built from the release's clock tree and four ECO rounds run one by one,
-  not by `make signoff`. Builds up to 80e1328 were new samples of both levels (the clean rebuild at 0f8d480 read
-  setup -0.434 ns before its ECO round): the edge diodes were created in the order of their nets' handles, that is of
-  the session's addresses, so their names and places changed from build to build. Since 80e1328 the nets are taken by
-  name. Two clean builds of the top since then (3c9fe8d and d15a42a, whose inputs up to the ECO rounds are the same)
-  gave the same netlist, placement and clock tree byte for byte, and the same global and detailed routes in DEF (their
-  databases after routing differ in bytes only); the lane's routed database was equal byte for byte
-  (`runs/top_ninth_pass.rst`).
-- The top's figures in `runs/signoff.csv` come from variant margin_eco5, not from the clean build; the clean build's
-  record check compared its figures with them and passed.
-- The top's setup margin in the clean build of 3c9fe8d is +0.056 ns at slow (margin_eco5: +0.154 ns). The build up to
-  the routed base now repeats exactly, so the margin depends on what the ECO rounds do, and their routing can lose it
-  (above).
+- The build repeats: builds up to 80e1328 were new samples of both levels (the edge diodes were created in the order of
+  their nets' handles, that is of the session's addresses). Since 80e1328 the nets are taken by name, and run
+  clean_0203497 gave every database of the assembled build of the tenth pass byte for byte, from the lane to the top's
+  last round (`runs/top_eleventh_pass.rst`). Its `5_1_grt.odb` differs in bytes only, with the same guides. The
+  repetition was seen at 8 threads, and the top's base detailed routing at 6 (run drt6_base); other thread counts were
+  not tried.
+- The top's setup margin is +0.064 ns at slow (variant margin_eco5, built another way: +0.154 ns). It depends on what
+  the ECO rounds do, and their routing can lose it (above); a change anywhere upstream of the rounds gives other rounds.
+- The run time of `make signoff` varied between runs at the same thread count: 3 h 51 min in run clean_0203497, against
+  base detailed routing of 1 h 30 min to 1 h 41 min (58 min in clean_0203497) in the runs of the ninth and tenth passes.
+  The cause was not established.
 - The ECO round read the hold of `s_axi_rready` into `u_axi_regs.state[0]` at +0.098 ns where sign-off read -0.010 ns
   at fast (clean build of 3c9fe8d). Traced (`scripts/port_hold_reading.tcl`, `runs/port_hold_reading.txt`):
   `repair_timing -hold`, changing no cell, estimated the port's net again (198 fF against 44 fF extracted), which made
