@@ -637,3 +637,26 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0 markers
      - 652,039
      - top_eleventh_pass.rst
+   * - clean_0203497_release: ``signoff run --release`` on both levels of clean_0203497's build
+     - mda_lane and mda_top
+     - 0203497
+     - SIGNOFF PASS for both with the release bars (lane 29 checks, top 31)
+     - +0.064 (top)
+     - 0
+     - +0.050 (top)
+     - --
+     - 0 markers
+     - 652,039 (top)
+     - top_eleventh_pass.rst
+   * - clean_0203497_rec: ``signoff run --record`` of the top on clean_0203497's build; writes the top's rows of
+       ``runs/signoff.csv``
+     - mda_top
+     - 0203497
+     - SIGNOFF PASS, 30 checks (record not applicable when recording)
+     - +0.064
+     - 0
+     - +0.050
+     - --
+     - 0 markers
+     - 652,039
+     - top_eleventh_pass.rst

@@ -82,3 +82,18 @@ The tenth pass had estimated about 6 h 40 min from the runs of the ninth and ten
 took 1 h 30 min to 1 h 41 min and whose rounds' routing 39 and 56 min in rounds 1 and 2. This run took 3 h 51 min; its
 base routing took 58 min and its rounds' routing 25 and 25 min, at the same thread count and with the same results.
 The cause of the difference was not established; the earlier figures are kept in the tenth pass's record.
+
+Release bars and the record
+---------------------------
+
+After the command had ended, the sign-off command ran three more times on the same build, each with its own ``--out``
+(``runs/clean_0203497_release_excerpt.txt``):
+
+- run clean_0203497_release: ``--release`` on both levels: ``mda_lane`` SIGNOFF PASS (29 checks), ``mda_top`` SIGNOFF
+  PASS (31 checks). Its DRC of each level notes "the kit's extra rules were not run: this is a release of over 10,000
+  cells", and took 771 s on the top against 1,606 s in the full run of ``make signoff``, whose DRC has no such note.
+- run clean_0203497_rec: ``--record`` on the top, from a second clone of 0203497 whose build folder is the run's:
+  SIGNOFF PASS (30 checks; the record check is not applicable when recording). Its ``runs/signoff.csv`` replaces the
+  top's rows that came from variant margin_eco5: setup +0.0638 ns (was +0.1536), hold +0.0505 ns (was +0.0471), cell
+  area 652,039 um2 (651,596), power 52.62 mW (52.51), wire length 3,458,080 um (3,442,170), 25,646 timed endpoints
+  (25,642). The lane's rows are unchanged.

@@ -25,6 +25,13 @@ and sums the in-band EVM and notch NPR totals, with a record sequencer and an AX
   loaded driver annotated), clock tree, and IR sum (0.110% VDD, 0.118% VSS over both levels).
 - `make handoff` wrote the views of both levels.
 
+With the release bars, on the same build after the command had ended (run clean_0203497_release,
+`runs/clean_0203497_release_excerpt.txt`): `mda_lane` **SIGNOFF PASS** (29 checks) and `mda_top` **SIGNOFF PASS** (31
+checks) with `--release`. The command's DRC there notes that it did not run the kit's extra rules, "this is a release of
+over 10,000 cells"; the full runs of `make signoff` ran their DRC without that note. The top's figures in
+`runs/signoff.csv` were written from the same build with `--record` (run clean_0203497_rec, SIGNOFF PASS with the
+record check not applicable, as the command does when it records).
+
 The top goes through six ECO rounds in that build, each timed by sign-off's extraction of the one before; round 6 found
 nothing to repair, so round 5's result is what sign-off reads. Every database of the run, from the lane to the top's
 last round, is equal byte for byte to the build that the tenth pass signed off in parts (`runs/top_tenth_pass.rst`).
@@ -107,8 +114,8 @@ Closed since the release, on variant margin_eco5 (run margin_eco5_full, SIGNOFF 
   limit when its own estimate of the buffered net was within it; the round now sizes such drivers up
   (`flow/top/size_over_limit.tcl`). Each round sees the nets it changes on an estimate and can push an untouched limit
   over, so it took four rounds on variant margin (3 slew and 8 capacitance pins, then 0 and 6, 0 and 1, 0 and 0).
-- The record: the top's figures are in `runs/signoff.csv` (run margin_eco5_rec), and the full run's record check
-  passes.
+- The record: the top's figures were first written from variant margin_eco5 (run margin_eco5_rec); since run
+  clean_0203497_rec they come from the build of `make signoff` at 0203497.
 
 Closed on the clean build of 3c9fe8d (runs clean_3c9fe8d and clean_3c9fe8d_full, `runs/top_eighth_pass.rst`): both
 levels SIGNOFF PASS from a fresh clone and every own check passing on its netlists, with the ECO round's three faults
