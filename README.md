@@ -128,6 +128,15 @@ uninterrupted command, gives SIGNOFF PASS for both levels, every own check passe
 
 Open (`signoff/pending` is empty):
 
+- Mutants that survive the benches in the sign-off command's draw of run clean_0203497 (both levels are above their
+  bars: top 28 of 30 and 19 of 20 in control logic, lane 28 of 30 and 18 of 20). A test that catches each is still to
+  be written:
+  - top: `u_result_unit.state[4]` stuck at 0 in the comparison with `DIVIDE_IMAGINARY` (`rtl/mda_result_unit.sv`, the
+    logic of `divide_start`); the clock of lane 0's `u_period_acc.u_sum_low` SRAM inverted at its pin `B_CLK`
+    (`rtl/mda_sram_2p_512x32.sv`); `u_lane2.u_record_end.delay_valid[3]` stuck at 1 (`rtl/mda_record_end.sv`, control).
+  - lane: `u_autospectrum.asp_active` stuck at 1 (`rtl/mda_autospectrum.sv`); bit 3 of `drain_count - 1` inverted
+    (`rtl/mda_lane_framing.sv`); `u_framing.start` inverted as the condition that loads `slope` (control); and
+    `u_framing.bin_count` never reset (control).
 - `net13684` (driver `place13685` below one bank, seven loads beside and above the next) is routed round the banks,
   and its wire changed from 321 to 591 fF between routings. The closing rounds keep its cells; its placement is not
   fixed.
