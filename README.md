@@ -35,7 +35,8 @@ record check not applicable, as the command does when it records).
 The top goes through six ECO rounds in that build, each timed by sign-off's extraction of the one before; round 6 found
 nothing to repair, so round 5's result is what sign-off reads. Every database of the run, from the lane to the top's
 last round, is equal byte for byte to the build that the tenth pass signed off in parts (`runs/top_tenth_pass.rst`).
-`signoff/pending` is empty.
+`signoff/pending` is empty. CI (`.ci/run`) on a fresh clone of 0e9d339 with an empty home: 10 passed, 0 failed, in
+9 min 27 s.
 
 History, each with its run record:
 
