@@ -61,10 +61,10 @@ latency-netlist:
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks. The
 # lane's sign-off runs beside the top's build, which needs only the lane's views. The own checks
-# that read only the netlists and the GDS run beside the top's sign-off, and those that read its
-# parasitics or report after it; each writes build/signoff/own_<check>.log. Every step runs, and
+# that read only the RTL, the netlists and the GDS run beside the top's sign-off, and those that
+# read its parasitics or report after it; each writes build/signoff/own_<check>.log. Every step runs, and
 # the target fails if any of them failed.
-SIGNOFF_NETLIST_CHECKS = fourstate-netlist latency-netlist scan-shift tm2-spacing idle-ratio
+SIGNOFF_NETLIST_CHECKS = reset-crossing fourstate-netlist latency-netlist scan-shift tm2-spacing idle-ratio
 SIGNOFF_REPORT_CHECKS = flat-timing clock-tree ir-total
 SIGNOFF_CHECKS = $(SIGNOFF_NETLIST_CHECKS) $(SIGNOFF_REPORT_CHECKS)
 signoff: lane-final lane-views

@@ -19,6 +19,7 @@
     "rtl/mda_record_end.sv",
     "rtl/mda_ref_broadcast.sv",
     "rtl/mda_reset_sync.sv",
+    "rtl/mda_reset_sync_clocked.sv",
     "rtl/mda_result_unit.sv",
     "rtl/mda_rotator.sv",
     "rtl/mda_sequencer.sv",

@@ -58,8 +58,8 @@ set_output_delay {*}$core -max $core_budget $core_chain_outputs
 set_output_delay {*}$core -min 0.0 $core_chain_outputs
 
 # reset
-# The core reset is asserted asynchronously and released through the reset synchronizer, so its
-# port only needs its wire to the synchronizer bounded to one clock period.
+# The core reset is asserted and released on clk through its two-stage synchronizer, so its port
+# only needs its wire to the synchronizer's first stage bounded to one clock period.
 set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_n]
 # Asynchronous input: no hold relation to clk exists.
 set_false_path -hold -from [get_ports rst_n]

@@ -41,6 +41,7 @@
       "rtl/mda_multiplier.sv",
       "rtl/mda_ref_broadcast.sv",
       "rtl/mda_result_unit.sv",
+      "rtl/mda_reset_sync_clocked.sv",
       "rtl/mda_sequencer.sv",
       "rtl/mda_sram_1p_256x64.sv",
       "rtl/mda_sync_level.sv",

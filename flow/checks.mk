@@ -189,3 +189,19 @@ collisions:
 	  > $(COLLISIONS_WORK)/build.log 2>&1 || { echo "COLLISIONS FAIL: build, see $(COLLISIONS_WORK)/build.log"; exit 1; }
 	$(COLLISIONS_WORK)/obj/sim > $(COLLISIONS_WORK)/run.log 2>&1; status=$$?; tail -n 3 $(COLLISIONS_WORK)/run.log; \
 	  [ $$status = 0 ] && grep -q "^COLLISIONS PASS" $(COLLISIONS_WORK)/run.log && ! grep -q "COLLISIONS FAIL" $(COLLISIONS_WORK)/run.log
+
+# Asynchronous reset assertion in function mode: no register that a reset pin does not clear, and
+# no SRAM or clock gate, may take the pin's assertion (scripts/check_reset_crossing.py). On the RTL,
+# which Yosys elaborates with the lanes. RESET_CROSSING_PATCH applies a fault from tests/faults.
+.PHONY: reset-crossing reset-crossing-faults
+reset-crossing:
+	$(PYTHON) scripts/check_reset_crossing.py --rtl $(RTL_FILES) --work build/checks/reset_crossing \
+	  $(if $(RESET_CROSSING_PATCH),--patch $(RESET_CROSSING_PATCH))
+
+# The check on its two deliberate bad inputs: passes only if it fails on each, naming a register.
+RESET_CROSSING_FAULTS = reset_crossing_port_async reset_crossing_core_async
+reset-crossing-faults:
+	$(foreach fault,$(RESET_CROSSING_FAULTS),! $(PYTHON) scripts/check_reset_crossing.py --rtl $(RTL_FILES) \
+	  --work build/checks/$(fault) --patch tests/faults/$(fault).patch > build/checks/$(fault).log 2>&1 && \
+	  grep -q "REGISTER NOT CLEARED BY IT" build/checks/$(fault).log && \
+	  grep "RESET CROSSING FAIL" build/checks/$(fault).log && ) true

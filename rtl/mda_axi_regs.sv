@@ -3,8 +3,8 @@ module mda_axi_regs
   import mda_ctrl_pkg::*;
 (
   input  logic              axi_clk,
-  input  logic              port_rst_n,        // synchronized register-domain reset, also holds the readies low
-  input  logic              register_ready,    // register-domain reset level, released on axi_clk
+  input  logic              port_rst_n,        // register-domain reset, falls with the pin: holds the readies and valids low
+  input  logic              register_ready,    // register-domain reset level, asserted and released on axi_clk
   input  logic              core_ready,        // core and every lane out of reset, a clk register
 
   // AXI4-Lite slave
@@ -88,38 +88,49 @@ module mda_axi_regs
 
   logic        handshake_ok;
   logic        port_open;
+  logic        aw_open;
+  logic        w_open;
+  logic        ar_open;
   logic        write_go;
   logic        read_go;
+  logic        b_valid;
+  logic        r_valid;
 
   // ACCEPT
   // Only one transfer is handled at a time, and a write that has arrived in part holds back reads.
+  // Every register of the port takes register_ready, which is asserted and released on axi_clk, so
+  // that axi_rst_n never changes a register's data or enable between two edges. port_rst_n, which
+  // falls with the pin, only holds the ready and valid outputs low and reaches no register.
   assign port_open = register_ready && (state == PORT_IDLE);
-  // The readies take the synchronized reset: it falls with the pin and rises on axi_clk, so no path from the pin reaches
-  // the handshake registers.
-  assign s_axi_awready = port_rst_n && port_open && !aw_full;
-  assign s_axi_wready = port_rst_n && port_open && !w_full;
-  assign s_axi_arready = port_rst_n && port_open && !ar_full;
+  assign aw_open = port_open && !aw_full;
+  assign w_open = port_open && !w_full;
+  assign ar_open = port_open && !ar_full;
+  assign s_axi_awready = port_rst_n && aw_open;
+  assign s_axi_wready = port_rst_n && w_open;
+  assign s_axi_arready = port_rst_n && ar_open;
+  assign s_axi_bvalid = port_rst_n && b_valid;
+  assign s_axi_rvalid = port_rst_n && r_valid;
 
   assign write_go = (state == PORT_IDLE) && aw_full && w_full;
   assign read_go = (state == PORT_IDLE) && !aw_full && !w_full && ar_full;
 
-  always_ff @(posedge axi_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  always_ff @(posedge axi_clk) begin
+    if (!register_ready) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
     end else begin
-      if (s_axi_awvalid && s_axi_awready) begin
+      if (s_axi_awvalid && aw_open) begin
         aw_full <= 1'b1;
       end else if (write_go) begin
         aw_full <= 1'b0;
       end
-      if (s_axi_wvalid && s_axi_wready) begin
+      if (s_axi_wvalid && w_open) begin
         w_full <= 1'b1;
       end else if (write_go) begin
         w_full <= 1'b0;
       end
-      if (s_axi_arvalid && s_axi_arready) begin
+      if (s_axi_arvalid && ar_open) begin
         ar_full <= 1'b1;
       end else if (read_go) begin
         ar_full <= 1'b0;
@@ -128,14 +139,14 @@ module mda_axi_regs
   end
 
   always_ff @(posedge axi_clk) begin
-    if (s_axi_awvalid && s_axi_awready) begin
+    if (s_axi_awvalid && aw_open) begin
       aw_addr <= s_axi_awaddr[15:2];
     end
-    if (s_axi_wvalid && s_axi_wready) begin
+    if (s_axi_wvalid && w_open) begin
       w_data <= s_axi_wdata;
       w_strb <= s_axi_wstrb;
     end
-    if (s_axi_arvalid && s_axi_arready) begin
+    if (s_axi_arvalid && ar_open) begin
       ar_addr <= s_axi_araddr[15:2];
     end
   end
@@ -325,12 +336,12 @@ module mda_axi_regs
   end
 
   // RESPONSES
-  always_ff @(posedge axi_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  always_ff @(posedge axi_clk) begin
+    if (!register_ready) begin
       state <= PORT_IDLE;
-      s_axi_bvalid <= 1'b0;
+      b_valid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
-      s_axi_rvalid <= 1'b0;
+      r_valid <= 1'b0;
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= 32'd0;
     end else begin
@@ -341,7 +352,7 @@ module mda_axi_regs
               state <= PORT_WAIT_WRITE;
             end else begin
               state <= PORT_WRITE_RESPONSE;
-              s_axi_bvalid <= 1'b1;
+              b_valid <= 1'b1;
               if (settings_write || (write_command && (command_bits == 3'd0))) begin
                 s_axi_bresp <= RESP_OKAY;
               end else begin
@@ -353,7 +364,7 @@ module mda_axi_regs
               state <= PORT_WAIT_READ;
             end else begin
               state <= PORT_READ_RESPONSE;
-              s_axi_rvalid <= 1'b1;
+              r_valid <= 1'b1;
               if (read_mapped) begin
                 s_axi_rresp <= RESP_OKAY;
                 s_axi_rdata <= read_value;
@@ -367,23 +378,23 @@ module mda_axi_regs
         PORT_WAIT_WRITE: begin
           if (!core_ready) begin
             state <= PORT_WRITE_RESPONSE;
-            s_axi_bvalid <= 1'b1;
+            b_valid <= 1'b1;
             s_axi_bresp <= RESP_SLVERR;
           end else if (ack_toggle == req_toggle) begin
             state <= PORT_WRITE_RESPONSE;
-            s_axi_bvalid <= 1'b1;
+            b_valid <= 1'b1;
             s_axi_bresp <= ack_error ? RESP_SLVERR : RESP_OKAY;
           end
         end
         PORT_WAIT_READ: begin
           if (!core_ready) begin
             state <= PORT_READ_RESPONSE;
-            s_axi_rvalid <= 1'b1;
+            r_valid <= 1'b1;
             s_axi_rresp <= RESP_SLVERR;
             s_axi_rdata <= 32'd0;
           end else if (ack_toggle == req_toggle) begin
             state <= PORT_READ_RESPONSE;
-            s_axi_rvalid <= 1'b1;
+            r_valid <= 1'b1;
             s_axi_rresp <= ack_error ? RESP_SLVERR : RESP_OKAY;
             s_axi_rdata <= ack_error ? 32'd0 : ack_data;
           end
@@ -391,13 +402,13 @@ module mda_axi_regs
         PORT_WRITE_RESPONSE: begin
           if (s_axi_bready) begin
             state <= PORT_IDLE;
-            s_axi_bvalid <= 1'b0;
+            b_valid <= 1'b0;
           end
         end
         PORT_READ_RESPONSE: begin
           if (s_axi_rready) begin
             state <= PORT_IDLE;
-            s_axi_rvalid <= 1'b0;
+            r_valid <= 1'b0;
           end
         end
         default: state <= PORT_IDLE;

@@ -59,7 +59,9 @@ module mda_top (
   logic register_ready;
   logic [3:0] sts_ready;
 
-  mda_reset_sync u_core_reset (
+  // The core's reset is asserted on clk as well as released on it, so no register of the core
+  // changes between two clk edges when rst_n falls.
+  mda_reset_sync_clocked u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),

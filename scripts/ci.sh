@@ -29,6 +29,8 @@ step model make model
 step cases make cases-check
 step latency make latency
 step fourstate make fourstate
+step reset-crossing make reset-crossing
+step reset-crossing-faults make reset-crossing-faults
 step bench-random make bench-random
 step collisions make collisions
 step lane-flow make lane-ci

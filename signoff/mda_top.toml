@@ -67,14 +67,15 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "every register is a 32-bit word and address bits [1:0] are ignored (interface, register port)"
 
 # RESETS
-# Both resets are asserted asynchronously and released through a two-stage synchronizer of
-# their own clock.
+# The core reset is asserted and released through a two-stage synchronizer on clk. The register
+# domain's reset is asserted asynchronously and released through a two-stage synchronizer on
+# axi_clk.
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_core_reset.stages"]
 modes = ["func"]
-reason = "core reset: asserted asynchronously, released through u_core_reset"
+reason = "core reset: asserted and released on clk through u_core_reset"
 
 [[crossing]]
 scheme = "reset"

@@ -190,9 +190,11 @@ eco_report "after repair"
 # In shift mode the reset ports are timed from the mean clock arrival of the port registers, and
 # the reset synchronizers are clocked up to 0.25 ns after it, so their removal at the fast corner
 # missed by up to 0.1 ns (top-build-4). The flow repairs the functional mode only, so one delay
-# cell, about 0.23 ns at the fast corner, goes ahead of the synchronizers' reset pins. In the
-# functional mode the reset ports are bounded by a maximum delay of a period.
-foreach synchronizer {u_core_reset u_axi_reset} {
+# cell, about 0.23 ns at the fast corner, goes ahead of the synchronizer's reset pins. In the
+# functional mode the reset ports are bounded by a maximum delay of a period. Only the register
+# domain's synchronizer has reset pins: the core's samples rst_n at its first stage's data input,
+# which shift mode does not time.
+foreach synchronizer {u_axi_reset} {
   if {[llength [get_cells -quiet ${synchronizer}_removal_delay*]]} continue
   set loads [get_pins -of_objects [get_cells $synchronizer.stages*] -filter "name == RESET_B"]
   if {![llength $loads]} { utl::error FLW 994 "no reset pins found in $synchronizer" }
