@@ -175,9 +175,9 @@ Halos and keep-outs
 - The lane's abstract blocks Metal1 to TopMetal1 over its whole width from 3.15 to 778.9 um, so the top routes no signal over
   a lane. Only the top's TopMetal2 supply lines cross it.
 - The top's rows stop 2.88 um (6 sites) short of each side of a lane and 0.5 um short of its top and bottom edges.
-- Outside the spine the top's rows are blocked, except for a window of the edge strip 20 um beyond each lane's stream pins,
-  which holds the stream ports' buffers. The edge strips are 20.16 um wide at the sides and 22.68 um at the top and bottom,
-  and the channel between upper and lower lanes is 56.70 um.
+- Outside the spine the top's rows are blocked, except for a window of the edge strip from 120 um below the lowest to
+  120 um above the highest of each lane's stream pins, which holds the stream ports' buffers. The edge strips are 20.16 um
+  wide at the sides and 22.68 um at the top and bottom, and the channel between upper and lower lanes is 56.70 um.
 - Inside the lane, the SRAM row keeps a halo of 10 um at the sides and 8 um below, and a 30 um band under each SRAM is held
   to 50% placement density for the delay cells of the SRAM inputs. None of this reaches the lane's edge.
 

@@ -57,6 +57,8 @@ The block never stalls a stream. Bins are taken only while a measurement runs. B
 while the core is in reset the streams are ignored. After START every lane begins with the first valid bin after
 the next ``tlast``. The stream contract (bins of one period on consecutive cycles, ``tlast`` exactly on bin N-1, the four
 streams cycle aligned) is checked, and a breach ends the measurement with ERROR (see the specification, "Error detection").
+The contract is checked from bin 0 of period 0 on. Before it each lane waits for its own ``tlast``, so lanes that see it in
+different cycles are not an error.
 
 Register port
 ~~~~~~~~~~~~~
@@ -108,8 +110,9 @@ AXI4-Lite slave on ``axi_clk``, 32-bit data, 16-bit byte address. The protection
 
 Address bits [1:0] are ignored. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``), and a read answered with SLVERR
 returns 0. A write address and its data may arrive in either order or together. The port holds one write address, one write
-data and one read address at a time, and serves one transfer at a time. Its readies are low while a transfer is being
-served and until its response has been taken. The order of transfers that meet is given under "Requests that meet".
+data and one read address at a time, and serves one transfer at a time. The readies fall at the first ``axi_clk`` edge
+after a transfer becomes complete and stay low until its response has been taken. An address or data taken at that edge is
+held and served after it. The order of transfers that meet is given under "Requests that meet".
 
 Interrupt and test
 ~~~~~~~~~~~~~~~~~~
@@ -422,7 +425,8 @@ reset by ``rst_n``.
      - --
      - Bank word of lane L, bin k (0 to 511): h = 0 real part, h = 1 imaginary part, 32 bits signed.
 
-The settings registers (BINS to NOTCH_i) store any value that is written. START checks N, P and R and copies every setting
+The settings registers (BINS to NOTCH_i) store any value written to their fields, with no check, and read 0 in their other
+bits. START checks N, P and R and copies every setting
 into the core, and the measurement and its result pass use only that copy. A setting written after START therefore changes
 neither the running measurement nor the result pass of that measurement, even when it is written between DONE and RESULT.
 
@@ -439,10 +443,12 @@ STATUS fields:
      - The top and every lane are out of reset.
    * - [1]
      - ARMED
-     - START was taken and the lanes wait for the first period, or an ABORT of an armed measurement is still draining.
+     - START was taken and the lanes wait for the ``tlast`` that precedes the first period, or an ABORT of an armed
+       measurement is still draining.
    * - [2]
      - RUNNING
-     - The lanes take periods or the pipelines drain, after the last period or after ABORT or an error.
+     - From the lanes' arming ``tlast`` on: the lanes wait for bin 0 of period 0, take periods or wait in a gap, or the
+       pipelines drain, after the last period or after ABORT or an error.
    * - [3]
      - DONE
      - The last measurement finished without error or abort. Cleared by START.

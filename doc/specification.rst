@@ -220,15 +220,19 @@ Any of these aborts the lanes, and the measurement ends with ERROR and the ERROR
 Sequencer
 ~~~~~~~~~
 
-The sequencer arms the lanes with ``ctl_start``, reports ARMED until the lanes run, and counts finished records (every P
+The sequencer arms the lanes with ``ctl_start``, reports ARMED until the lanes see the ``tlast`` that precedes the first
+period and RUNNING from that ``tlast`` on, and counts finished records (every P
 ``sts_period`` strobes of lane 0). The measurement is finished when every lane is idle (not armed, running or busy) and the bank
 pipeline is empty. It then ends with DONE if every lane raised ``sts_done``, with ERROR after an error, or with ABORTED after
-ABORT. ABORTED raises no interrupt.
+ABORT. ABORTED raises no interrupt. For 12 to 18 rotator iterations, DONE follows the last bin of the last period by at most
+N + 42 ``clk`` cycles, and ERROR and ABORTED follow a lane's error flag or a taken ABORT by at most 47 and 42 cycles (N + 39,
+44 and 39 at 12 iterations), counted from the cycle of the bin, flag or ABORT to the first cycle in which STATUS shows the
+bit.
 
 Result unit
 ~~~~~~~~~~~
 
-RESULT starts one pass over lanes L = 0 to 3 and bins k = 0 to N-1. The result registers are cleared when RESULT is taken and
+RESULT starts one pass, lane by lane from L = 0 to 3, each over bins k = 0 to N-1 in order. The result registers are cleared when RESULT is taken and
 hold running values during the pass. For each lane and bin, with S_yx = (Sr, Si) the bank word, S_yy the lane's autospectrum
 and S_xx the reference lane's autospectrum at k:
 
