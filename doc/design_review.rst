@@ -105,14 +105,20 @@ tests land.
      - passes on the RTL
    * - R-2
      - ``axi_rst_n`` falls just before a ``clk`` edge. Reset skew clears the register end of the RESULT toggle before the core
-       end, and the core takes a RESULT that nobody wrote.
+       end, and the core takes a RESULT that nobody wrote. In the same way a reset that falls just before the edge that
+       issues a request, or acknowledges a window read, clears registers that feed the request or acknowledge registers
+       inside their setup window, so the core can take a command that was never written and a read can return a mixed word.
      - serious
-     - Handshake and settings registers take a reset asserted and released on their own clock. The core blocks requests on the
-       register-domain reset level in the same cycle in which the register ends clear.
-     - bench run ``axi_reset`` (no extra command taken) and the crossings check of the sign-off run. The skew itself cannot
-       be shown in an RTL simulation, so the fix rests on structure: no handshake register has an asynchronous reset.
-     - bench passes; the crossings check of the routed top (run top-build-1) finds both reset synchronizers as listed and
-       flags ``axi_rst_n`` into the three handshake registers through the ready terms, which is open
+     - Handshake and settings registers, and every register that feeds them, take a reset asserted and released on their own
+       clock: the register port's registers take the register-ready level, and the core's synchronizer asserts on ``clk``.
+       Only the port's ready and valid outputs follow ``axi_rst_n`` at once. The core blocks requests on the register-domain
+       reset level in the same cycle in which the register ends clear.
+     - ``make reset-crossing`` (in CI and in ``make signoff``) fails on any register, SRAM input or clock gate that a reset
+       pin's assertion reaches without clearing it, except a synchronizer's first stage. On the RTL before commit 0155d55
+       it fails on 374 registers for ``axi_rst_n`` and 2,706 for ``rst_n``, and ``make reset-crossing-faults`` shows it
+       failing on both halves of that RTL. Bench run ``axi_reset`` (no extra command taken), and the crossings check of the
+       sign-off run.
+     - passes on the RTL (reset-crossing and bench at 0155d55); sign-off of the routed top: see the run records
    * - R-3
      - Software programs N = 256 while the streams carry 512-bin periods. Without ``tlast`` on bin 255 the counter wraps, and
        bins 256 to 511 fold onto 0 to 255 with a normal finish.

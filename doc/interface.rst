@@ -655,15 +655,18 @@ A reset in the middle of a transfer ends it as follows.
    * - transfer
      - outcome
    * - any request that needs the core, with ``rst_n``
-     - SLVERR in most cycles. The core sees ``rst_n`` at once but the register port only two ``clk`` edges later, so a
-       request that reaches the core in those two cycles can be answered OKAY. Such a request leaves no trace, because the
-       core is already held in reset, in the same way as one taken just before the reset. No measurement starts without a
+     - SLVERR in most cycles. The core takes ``rst_n`` at the second ``clk`` edge after it falls and the register port
+       two ``clk`` edges after that, so a request that reaches the core in that time can be answered OKAY. Such a request
+       leaves no trace, because the core is reset at the latest two edges later, in the same way as one taken just before
+       the reset. No measurement starts without a
        START written after the core is ready.
    * - window read, with ``rst_n``
      - SLVERR, or OKAY with the correct word.
    * - any transfer, with ``axi_rst_n``
      - The transfer ends without a response, as the AXI reset rules allow. A command that had reached the core before the
-       reset was taken, once, and one that had not is lost. STATUS tells which. A window read that had reached the core
+       reset was taken, once, and one that had not is lost. STATUS tells which. The port's registers take the reset at the
+       second ``axi_clk`` edge after ``axi_rst_n`` falls, so a transfer that the master still presents at the first edge,
+       although it sees the ready low, can be taken inside the port and counts as having reached the core. A window read that had reached the core
        finishes there and its data is dropped.
    * - any access in the first ``axi_clk`` cycle after either reset
      - Served as above: the readies are still low after ``axi_rst_n``, and a request that needs the core is refused until

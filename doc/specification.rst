@@ -267,10 +267,22 @@ Resets
 ------
 
 Both resets are released through a two-stage synchronizer behind a wrapper, in the top and again in each lane. In ``test_mode``
-the synchronizers are bypassed. Most registers are asserted asynchronously. The handshake and settings registers on both sides
-take a reset that is asserted and released on their own clock, so an asynchronous assertion can never make one side see a
-request or an acknowledge that was not sent. Each handshake end is held in reset while either domain is in reset, so both ends
-restart equal.
+the synchronizers are bypassed.
+
+No asynchronous reset assertion may reach the data, enable or clock of a register that it does not clear, because such a
+register can then take a mix of old and new values. Two rules follow:
+
+- The top's core synchronizer asserts its reset on ``clk`` as well, at the second edge after ``rst_n`` falls. The registers
+  of the core and of the lanes that it clears, directly or through the lanes' synchronizers, therefore change only just after
+  a ``clk`` edge, and ``clk`` must run while ``rst_n`` is low.
+- The register-domain synchronizer asserts with ``axi_rst_n`` and only holds the register port's ready and response valid
+  outputs low. Every register of the port, the settings registers and IRQ_ENABLE take the register-ready level, which is
+  asserted and released on ``axi_clk``.
+
+So the handshake and settings registers on both sides take a reset that is asserted and released on their own clock, and an
+asynchronous assertion can never make one side see a request or an acknowledge that was not sent. Each handshake end is held in
+reset while either domain is in reset, so both ends restart equal. ``make reset-crossing`` checks on the RTL that no
+asynchronous assertion reaches such a register.
 
 The register side sees a "core in reset" level, taken from the core's synchronizer and every lane's ``sts_ready``, which stays set
 until the top and every lane are out of reset. The core sees a "register domain in reset" level from the register side's
@@ -293,8 +305,8 @@ that it still owes.
        more.
 
 What a reset of one domain alone does is in the interface note ("Resets of one domain"). While ``axi_rst_n`` is low the ready
-outputs of the register port are held low directly from the pin, and while the core or a lane is in reset its stream inputs are
-ignored.
+and response valid outputs of the register port are held low directly from the pin, and while the core or a lane is in reset
+its stream inputs are ignored.
 
 Clocks and power saving
 -----------------------
@@ -657,10 +669,10 @@ Every lane port except the stream is registered on both sides, and the top's reg
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 6faf488, where ``ROT_ITERATIONS`` was set to 12, and is frozen again at commit 7ff5fb4
-after three changes that sign-off runs called for. The lane's outline is fixed at 1,840.32 x 782.46 um (core 1,830.72 x
-774.90 um, 51.86% at the frozen netlist) and the die at 4,968.96 x 1,666.98 um. After freeze an RTL change needs a reason
-from a report, a review or a failing test, and is recorded with that reason.
+The RTL was first frozen at commit 6faf488, where ``ROT_ITERATIONS`` was set to 12, and is frozen again at commit 0155d55
+after the four changes below. The lane's outline is fixed at 1,840.32 x 782.46 um (core 1,830.72 x 774.90 um, 51.86% at the
+frozen netlist) and the die at 4,968.96 x 1,666.98 um. After freeze an RTL change needs a reason from a report, a review or a
+failing test, and is recorded with that reason.
 
 The changes after the first freeze:
 
@@ -674,3 +686,8 @@ The changes after the first freeze:
   it feeds the root clock gate's enable, which missed setup by 0.449 ns at the lane's sign-off after the first change
   (commit 7ff5fb4). The module's outputs and registers are unchanged: ``make prove-last-bin`` proves the module before and
   after the change equivalent.
+- Every register of the register port takes the register-ready level, asserted and released on ``axi_clk``, and the core's
+  reset synchronizer asserts on ``clk`` as well as releasing on it (commit 0155d55). The asynchronous assertion of either
+  reset had reached the data and enable of registers that it does not clear: the request registers through the port's
+  transfer state, and the acknowledge registers and ``s_axi_rdata`` through the core's window state, STATUS and the result
+  registers (design review R-2, ``make reset-crossing``). The lanes are unchanged.
