@@ -59,7 +59,10 @@ set_output_delay {*}$core -min 0.0 $core_chain_outputs
 
 # reset
 # The core reset is asserted and released on clk through its two-stage synchronizer, so its port
-# only needs its wire to the synchronizer's first stage bounded to one clock period.
+# only needs its wire to the synchronizer's first stage bounded to one clock period. The first
+# stage takes it at a data input, which is an unconstrained endpoint without an input delay; the
+# maximum delay, not the clocked setup check, bounds the path.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_n]
 # Asynchronous input: no hold relation to clk exists.
 set_false_path -hold -from [get_ports rst_n]
