@@ -175,11 +175,11 @@ if {$::env(TOP_ECO_CLOSING)} {
   if {[llength $kept_cells]} { set_dont_touch $kept_cells }
   utl::info FLW 940 "[llength $kept_nets] nets over $::env(TOP_ECO_KEEP_WIRE_CAP) fF of wire on paths under $::env(TOP_ECO_KEEP_SLACK) ns kept with their [llength $kept_cells] cells"
 }
-# Nor do the closing rounds remove buffers: that joins two routed nets into one to route again.
-# With the kept cells the repair's first move was a removal, and its incremental global route
-# found no segment at a pin of the joined net (GRT-0703).
+# No round removes buffers: that joins two routed nets into one to route again, and the repair's
+# incremental global route then found no segment at a pin of the joined net (GRT-0703), with the
+# kept cells of a closing round and in a first round alike.
 set setup_args $::env(TOP_ECO_SETUP_ARGS)
-if {$::env(TOP_ECO_CLOSING)} { lappend setup_args -skip_buffer_removal }
+lappend setup_args -skip_buffer_removal
 repair_timing_helper -setup {*}$setup_args
 repair_timing_helper -hold
 if {[llength $kept_cells]} { unset_dont_touch $kept_cells }
