@@ -118,7 +118,8 @@ tests land.
        it fails on 374 registers for ``axi_rst_n`` and 2,706 for ``rst_n``, and ``make reset-crossing-faults`` shows it
        failing on both halves of that RTL. Bench run ``axi_reset`` (no extra command taken), and the crossings check of the
        sign-off run.
-     - passes on the RTL (reset-crossing and bench at 0155d55); sign-off of the routed top: see the run records
+     - passes on the RTL (reset-crossing and bench at 0155d55); the crossings check passes on the routed top after its
+       third ECO round (run check_round3), whose setup is not yet closed, so the top of this RTL is not signed off
    * - R-3
      - Software programs N = 256 while the streams carry 512-bin periods. Without ``tlast`` on bin 255 the counter wraps, and
        bins 256 to 511 fold onto 0 to 255 with a normal finish.

@@ -660,3 +660,36 @@ area is standard-cell area. A dash means the stage was not reached.
      - 0 markers
      - 652,039
      - top_eleventh_pass.rst
+   * - build_bb74de3: ``make signoff`` at bb74de3; the lane's sign-off beside the top's build
+     - mda_lane
+     - bb74de3 (lane RTL as at 7ff5fb4)
+     - SIGNOFF PASS, 30 checks (lock included)
+     - +0.470
+     - 0
+     - +0.002
+     - --
+     - 0 markers
+     - 398,570
+     - top_twelfth_pass.rst
+   * - build_bb74de3: the same command, the top; stopped in ECO round 1 on GRT-0703 (a buffer removal)
+     - mda_top
+     - bb74de3
+     - finished base (setup -0.786 on sign-off's extraction)
+     - -0.786
+     - --
+     - +0.021
+     - 0
+     - --
+     - --
+     - top_twelfth_pass.rst
+   * - rounds_e8b3d43: ECO rounds from build_bb74de3's base at e8b3d43 (no buffer removal in any round)
+     - mda_top
+     - e8b3d43
+     - ECO round 4 routed (rounds 1 to 4: -1.710, -1.776, -1.370, -1.642); rounds 5 to 7 not reported
+     - -1.642
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - top_twelfth_pass.rst

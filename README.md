@@ -5,38 +5,32 @@ Peregrine-MDA is the modulation distortion analyzer of a four-receiver vector ne
 one complex bin per cycle. The top (`mda_top`) accumulates the cross spectra in eight 256x64 banks, fits each bin's linear gain
 and sums the in-band EVM and notch NPR totals, with a record sequencer and an AXI4-Lite register port.
 
-![Routed top of run clean_0203497, Metal3 to TopMetal2: four lanes around the bank spine](runs/top_routed_clean_0203497.png)
+![Routed top after ECO round 4 of run rounds_e8b3d43, Metal3 to TopMetal2: four lanes around the bank spine; not signed off](runs/top_routed_eco_round4_e8b3d43.png)
 
 ## Status
 
-`make signoff` from a fresh clone of 0203497, with an empty build folder and an empty home, ran once, uninterrupted, in
-3 h 51 min at 8 threads and exited 0 (run clean_0203497, `runs/top_eleventh_pass.rst`, excerpts in
-`runs/clean_0203497_excerpt.txt`):
+The RTL changed after freeze at 0155d55: no asynchronous reset assertion may reach the data, enable or clock of a
+register that it does not clear (specification, sections Resets and RTL freeze). The lanes are unchanged. The top of
+that RTL is **not yet signed off**: its layout is built to the finished base and four ECO rounds, which do not converge
+(`runs/top_twelfth_pass.rst`):
 
-- `mda_lane`: **SIGNOFF PASS, 29 checks**: setup +0.470 ns at slow, hold +0.002 ns at fast, DRC 0 markers, LVS clean,
-  record passed.
-- `mda_top`: **SIGNOFF PASS, 31 checks** (lock not applicable outside the project's folder): setup +0.064 ns at slow,
-  hold +0.050 ns at fast, recovery and removal met in both modes, no pin over a slew, capacitance or fanout limit, DRC 0
-  markers, LVS clean, record passed; cell area 652,039 um2, power 52.62 mW, port skew 0.242 ns, register clock slew
-  101 ps at typical, static IR drop 0.042%.
-- Every own check exited 0 on the final netlists, GDS and sign-off reports: four-state reset (6,970 cycles), both
-  latencies, scan shift (21 top and 4 lane chains), TopMetal2 spacing, idle ratio (9.62% after DONE, 9.62% armed,
-  10.42% in a pause), flat timing (setup +0.064 ns, hold +0.002 ns inside a lane, update bus +0.161 ns at fast, every
-  loaded driver annotated), clock tree, and IR sum (0.110% VDD, 0.118% VSS over both levels).
-- `make handoff` wrote the views of both levels.
+- `mda_lane` (RTL unchanged): **SIGNOFF PASS, 30 checks**, lock included, in run build_bb74de3: setup +0.470 ns at
+  slow, hold +0.002 ns at fast, DRC 0 markers, LVS clean, record passed.
+- `mda_top` at e8b3d43 (run rounds_e8b3d43): the base reads setup -0.786 ns at slow on sign-off's extraction. Each
+  round repairs to a small positive estimate (+0.013, +0.005, +0.025, +0.003 ns), and its routing then loses it:
+  -1.710, -1.776, -1.370 and -1.642 ns after rounds 1 to 4 (round 4 the first closing round). The worst paths run through drivers placed 300 to 360 um from their loads
+  across a bank row (`rebuffer17481` with 783 fF, `_29818_` with 270 fF at slow). The sign-off command's crossings,
+  equivalence, constrained, exceptions and SDC checks pass on round 3's result (run check_round3). The top's full
+  sign-off was not run on this RTL.
+- On the RTL: the bench (14 of 14 items), coverage and mutants at both levels, both latencies, the four-state reset
+  simulation and the new `make reset-crossing` pass. `make reset-crossing-faults` shows the check failing on the RTL
+  before 0155d55 (374 register bits for `axi_rst_n`, 2,706 for `rst_n`).
+- CI (`.ci/run`) on a fresh clone of bb74de3 with an empty home: 12 passed, 0 failed, in 19 min 45 s.
 
-With the release bars, on the same build after the command had ended (run clean_0203497_release,
-`runs/clean_0203497_release_excerpt.txt`): `mda_lane` **SIGNOFF PASS** (29 checks) and `mda_top` **SIGNOFF PASS** (31
-checks) with `--release`. The command's DRC there notes that it did not run the kit's extra rules, "this is a release of
-over 10,000 cells"; the full runs of `make signoff` ran their DRC without that note. The top's figures in
-`runs/signoff.csv` were written from the same build with `--record` (run clean_0203497_rec, SIGNOFF PASS with the
-record check not applicable, as the command does when it records).
-
-The top goes through six ECO rounds in that build, each timed by sign-off's extraction of the one before; round 6 found
-nothing to repair, so round 5's result is what sign-off reads. Every database of the run, from the lane to the top's
-last round, is equal byte for byte to the build that the tenth pass signed off in parts (`runs/top_tenth_pass.rst`).
-`signoff/pending` is empty. CI (`.ci/run`) on a fresh clone of 0e9d339 with an empty home: 10 passed, 0 failed, in
-9 min 27 s.
+The last signed-off top is that of the RTL before 0155d55: `make signoff` from a fresh clone of 0203497 gave SIGNOFF
+PASS for both levels and every own check (run clean_0203497, `runs/top_eleventh_pass.rst`, setup +0.064 ns, hold
++0.050 ns, DRC 0, LVS clean). The figures in the table below are from that run unless a row names a later one; they
+are not figures of the current RTL's top.
 
 History, each with its run record:
 
@@ -51,7 +45,8 @@ History, each with its run record:
 - Closing rounds (`runs/top_tenth_pass.rst`): a last round's own rerouting could push a pin over its limit, so from
   round 4 on the rounds go on until one finds nothing to repair (at most round 7); the build assembled from the rounds
   of several commits passed sign-off (run tenth_closing_full).
-- One uninterrupted `make signoff` at 0203497 (this section).
+- One uninterrupted `make signoff` at 0203497 (`runs/top_eleventh_pass.rst`).
+- The reset mend at 0155d55 and the top built again (`runs/top_twelfth_pass.rst`): not signed off.
 
 ## Targets and measured results
 
@@ -73,8 +68,9 @@ History, each with its run record:
 | coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function`; the same in run clean_0203497 |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks, lock not applicable outside the project's folder), from one uninterrupted `make signoff` on a fresh clone | run clean_0203497 (0203497) |
 
-Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 7ff5fb4 (first frozen at 6faf488,
-then changed three times for the reasons that the specification lists under RTL freeze).
+Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 0155d55 (first frozen at 6faf488,
+then changed four times for the reasons that the specification lists under RTL freeze). The sign-off, timing, area,
+power, clock, IR and idle figures above are of the RTL before 0155d55 (run clean_0203497).
 
 ## What is closed and what is open
 
@@ -129,6 +125,12 @@ uninterrupted command, gives SIGNOFF PASS for both levels, every own check passe
 
 Open (`signoff/pending` is empty):
 
+- The top of the RTL at 0155d55 and later is not signed off (`runs/top_twelfth_pass.rst`). Its ECO rounds lose at each
+  routing the setup that the repair had estimated, on nets whose drivers sit 300 to 360 um from their loads across a
+  bank row. This is the placement fault that `net13684` showed in the builds before; it has to be fixed in placement or
+  in the round (moving such a driver to its loads) before the top can close. The top's own checks (four-state, both
+  latencies on the netlist, flat timing, scan shift, idle ratio, clock tree, IR sum) were not run on its netlist, and the
+  hand-off views were not written.
 - Mutants that survive the benches in the sign-off command's draw of run clean_0203497 (both levels are above their
   bars: top 28 of 30 and 19 of 20 in control logic, lane 28 of 30 and 18 of 20). A test that catches each is still to
   be written:
@@ -189,8 +191,20 @@ Weaknesses:
   and the net was not traced.
   Every lane input but `clk` and `test_mode` ends on a buffer at the lane's edge, and those two on a clock buffer and a
   mux select with an antenna diode, so no lane input reaches an SRAM pin without a cell.
-- The register port answers a request that the core takes in the two `clk` cycles before it sees the core reset: a START
-  there is answered OKAY and never arms (`make collisions`, the interface's reset cases).
+- The register port answers a request that the core takes in the cycles before it sees the core reset (the core takes
+  `rst_n` at the second `clk` edge, the port two edges later): a START there is answered OKAY and leaves no trace
+  (`make collisions`, the interface's reset cases).
+- A transfer that the master still presents at the first `axi_clk` edge after `axi_rst_n` falls, while it sees the
+  ready low, can be taken inside the port, because the port's registers take the reset at the second edge; it then
+  counts as having reached the core (interface, reset cases). A master that drives its valids low on the edge at which
+  it is reset does not meet this.
+- `make reset-crossing` works on Yosys's elaboration of the RTL, not on the flow's netlist, and takes every cell output
+  as depending on all of its inputs once Yosys has propagated the tied test controls, so it can name a register that
+  logic would in fact protect. It does not time how long after its `clk` edge a clocked reset assertion takes to clear the
+  registers; the sign-off command times recovery and removal, not the path from a clear to the next register.
+- A Verilator build of the bench made outside the sign-off command (with a latency monitor added and the kit's
+  behavioural SRAM models) fails the `axi_reset` run's own test "the reset met no transfer in flight", on the RTL before
+  and after 0155d55 alike; the sign-off command's bench passes the run. The cause was not traced.
 - A read waits behind a write whose address has arrived without its data, so a master that holds the write data until
   the read answers hangs the port. The interface states this as a rule for masters.
 - ABORT does not stop a result pass; only the core reset ends one early.
@@ -222,7 +236,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`$P
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools. It runs the model's self-test, regenerates the
-vectors and compares them, counts both latencies, runs the four-state reset simulation and every bench run from 20 random
+vectors and compares them, counts both latencies, runs the four-state reset simulation, the reset-crossing check and
+the check on its two deliberate faults (`make reset-crossing reset-crossing-faults`), every bench run from 20 random
 register starts (`make bench-random`), runs the directed cases where requests meet (`make collisions`), runs the bench
 with coverage and
 mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`), takes the lane through placement with its
@@ -231,7 +246,7 @@ the top's floorplan.
 
 Other targets: each stage of each level (`make lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
 lane-views lane-signoff`, `make top-synth top-floorplan top-place top-cts top-route top-final top-signoff`), `make bench`,
-`make coverage`, `make latency`, the own checks (`make fourstate fourstate-netlist latency-netlist idle-ratio flat-timing
+`make coverage`, `make latency`, the own checks (`make reset-crossing fourstate fourstate-netlist latency-netlist idle-ratio flat-timing
 scan-shift clock-tree tm2-spacing ir-total bench-random prove-last-bin collisions`), the integration figures (`make
 lane-clock-insertion lane-pin-order size-breakdown`), the hand-off views (`make handoff`), `make top-tree-variant` (the
 tree and global route again from a placed top, in a flow variant of its own, with the clock report after each), `make top-eco` (one scripted repair round on the routed top, in
