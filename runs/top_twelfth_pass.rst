@@ -108,6 +108,11 @@ from their loads, so their routes go round a bank. This is the placement fault t
 builds (``runs/top_tenth_pass.rst``): a round can size or buffer such a net on its estimate, but it does not move the
 driver, and the route that it gets back is long again.
 
+The fault starts at global placement (``3_3_place_gp.odb`` of the base): ``_27947_``, the gate that
+``rebuffer17481`` later buffers, is at (2210, 755) um with ``place13846`` at (2206, 1003) um, and ``_29818_`` is at
+(2713, 722) um, all in the channel between the bank rows, away from the bank whose register they feed. Why the
+global placer puts this cone between the rows in this build, and not in the builds before, was not traced.
+
 ``runs/top_routed_eco_round4_e8b3d43.png`` shows round 4's routed top (Metal3 to TopMetal2). Round 4, the first
 closing round, kept 47 nets over 150 fF of wire on paths under 0.3 ns with their 201 cells and still
 came back at -1.642 ns. Rounds 5 to 7 were still running when this record was written and are not reported; nothing
