@@ -1,5 +1,5 @@
-Top twelfth pass: the reset assertion mended, the top laid out and signed off again
-==================================================================================
+Top twelfth pass: the reset assertion mended and the top laid out again, not signed off
+=======================================================================================
 
 Commit 0155d55 changed the RTL after freeze. An asynchronous reset assertion had reached the data and enable of
 registers that it does not clear: ``axi_rst_n`` through the register port's transfer and response registers into the
