@@ -685,8 +685,8 @@ area is standard-cell area. A dash means the stage was not reached.
    * - rounds_e8b3d43: ECO rounds from build_bb74de3's base at e8b3d43 (no buffer removal in any round)
      - mda_top
      - e8b3d43
-     - ECO round 4 routed (rounds 1 to 4: -1.710, -1.776, -1.370, -1.642); rounds 5 to 7 not reported
-     - -1.642
+     - ECO round 5 routed (rounds 1 to 5: -1.710, -1.776, -1.370, -1.642, -1.667); rounds 6 and 7 not reported
+     - -1.667
      - --
      - --
      - 0

@@ -60,7 +60,7 @@ start, on 2026-12-28 (UTC).
 The rounds
 ----------
 
-The base and the first four rounds, setup at slow on sign-off's extraction of each source and on each round's own
+The base and the first five rounds, setup at slow on sign-off's extraction of each source and on each round's own
 extraction of its routed result:
 
 .. list-table::
@@ -91,6 +91,11 @@ extraction of its routed result:
      - 18 sized and 7 buffered for limits; 36 instances, 116 nets; 47 nets kept with their 201 cells
      - +0.003
      - -1.642
+   * - 5 (closing)
+     - -1.642
+     - 4 sized and 5 buffered for limits; 31 instances, 99 nets; 52 nets kept with their 210 cells
+     - -0.069
+     - -1.667
 
 Every round reaches a small positive estimate, and its routing loses it again. After round 2 the worst path (-1.775 ns)
 runs from ``u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.update_ready`` to ``sum_value[47]`` of the same bank
@@ -115,8 +120,9 @@ global placer puts this cone between the rows in this build, and not in the buil
 
 ``runs/top_routed_eco_round4_e8b3d43.png`` shows round 4's routed top (Metal3 to TopMetal2). Round 4, the first
 closing round, kept 47 nets over 150 fF of wire on paths under 0.3 ns with their 201 cells and still
-came back at -1.642 ns. Rounds 5 to 7 were still running when this record was written and are not reported; nothing
-suggests that they converge, and the top's sign-off, the own checks on its netlist and the hand-off views were not run.
+came back at -1.642 ns. Round 5 (source -1.642 ns) reached only -0.069 ns on its estimate and came back at -1.667 ns.
+Rounds 6 and 7 were still running when this record was written and are not reported; nothing suggests that they
+converge, and the top's sign-off, the own checks on its netlist and the hand-off views were not run.
 
 What is open
 ------------

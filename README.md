@@ -18,14 +18,16 @@ that RTL is **not yet signed off**: its layout is built to the finished base and
   slow, hold +0.002 ns at fast, DRC 0 markers, LVS clean, record passed.
 - `mda_top` at e8b3d43 (run rounds_e8b3d43): the base reads setup -0.786 ns at slow on sign-off's extraction. Each
   round repairs to a small positive estimate (+0.013, +0.005, +0.025, +0.003 ns), and its routing then loses it:
-  -1.710, -1.776, -1.370 and -1.642 ns after rounds 1 to 4 (round 4 the first closing round). The worst paths run through drivers placed 300 to 360 um from their loads
+  -1.710, -1.776, -1.370 and -1.642 ns after rounds 1 to 4 (round 4 the first closing round); round 5 reached only
+  -0.069 ns on its estimate and -1.667 ns routed. The worst paths run through drivers placed 300 to 360 um from their loads
   across a bank row (`rebuffer17481` with 783 fF, `_29818_` with 270 fF at slow). The sign-off command's crossings,
   equivalence, constrained, exceptions and SDC checks pass on round 3's result (run check_round3). The top's full
   sign-off was not run on this RTL.
 - On the RTL: the bench (14 of 14 items), coverage and mutants at both levels, both latencies, the four-state reset
   simulation and the new `make reset-crossing` pass. `make reset-crossing-faults` shows the check failing on the RTL
   before 0155d55 (374 register bits for `axi_rst_n`, 2,706 for `rst_n`).
-- CI (`.ci/run`) on a fresh clone of bb74de3 with an empty home: 12 passed, 0 failed, in 19 min 45 s.
+- CI (`.ci/run`) on a fresh clone of afbff9a with an empty home: 12 passed, 0 failed, in 13 min 4 s (run beside the
+  top's rounds; at bb74de3 the same in 19 min 45 s).
 
 The last signed-off top is that of the RTL before 0155d55: `make signoff` from a fresh clone of 0203497 gave SIGNOFF
 PASS for both levels and every own check (run clean_0203497, `runs/top_eleventh_pass.rst`, setup +0.064 ns, hold
