@@ -693,3 +693,58 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_twelfth_pass.rst
+   * - pair_trial_1: each pair's cells fenced (dbRegion) over its strip in global placement, from build_bb74de3's placement inputs
+     - mda_top
+     - script not kept (before 14ae9d3)
+     - global placement stopped at 5,000 iterations, overflow 0.72 (fences 1.21)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_thirteenth_pass.rst
+   * - pair_trial_2: pair cells spread by rank over their strips after global placement
+     - mda_top
+     - script not kept (before 14ae9d3)
+     - tree (estimate -1.288); stopped in global route
+     - -1.288
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_thirteenth_pass.rst
+   * - pair_trial_3: TOP_PAIR_PLACE=1, TOP_PAIR_SPREAD=strip, TOP_PAIR_REPLACE=0
+     - mda_top
+     - logic of 14ae9d3
+     - global route failed (GRT-0116); repair on the first global route ends at +0.644
+     - +0.644
+     - --
+     - --
+     - 3,682
+     - --
+     - --
+     - top_thirteenth_pass.rst
+   * - pair_trial_4: TOP_PAIR_PLACE=1, TOP_PAIR_SPREAD=spine, TOP_PAIR_REPLACE=0
+     - mda_top
+     - logic of 14ae9d3
+     - global route stopped by hand at about its 55th extra iteration (overflow 275 at the 50th, falling)
+     - -0.492
+     - --
+     - --
+     - 275
+     - --
+     - --
+     - top_thirteenth_pass.rst
+   * - pair_trial_5: TOP_PAIR_PLACE=1, TOP_PAIR_SPREAD=strip, TOP_PAIR_REPLACE=1
+     - mda_top
+     - logic of 14ae9d3
+     - global route failed (GRT-0116); repair on the first global route ends at -1.113
+     - -1.113
+     - --
+     - --
+     - 16
+     - --
+     - --
+     - top_thirteenth_pass.rst

@@ -23,6 +23,13 @@ that RTL is **not yet signed off**: its layout is built to the finished base and
   across a bank row (`rebuffer17481` with 783 fF, `_29818_` with 270 fF at slow). The sign-off command's crossings,
   equivalence, constrained, exceptions and SDC checks pass on round 3's result (run check_round3). The top's full
   sign-off was not run on this RTL.
+- Pair placement trials (`runs/top_thirteenth_pass.rst`): global placement puts most of the lower pairs' own logic
+  outside the strips between their banks (8% of pair 0's cells and 14% of pair 1's in their own strips, at detailed
+  placement of build_bb74de3; `scripts/pair_strips_report.tcl`), drawn to the spine's middle, where the lane data that
+  all pairs read stands; pair 0's strip also holds 31,826 um2 of the control area's logic. Five ways of placing each
+  pair's logic in its own strip were tried up to global route (runs pair_trial_1 to pair_trial_5); none routed without
+  overflow (the best, pair_trial_5, 16 overflow, with -1.113 ns on the first routed estimate against the build's
+  -0.123 ns). The trial stays in the flow as `TOP_PAIR_PLACE`, which the build leaves at 0; the build is unchanged.
 - On the RTL: the bench (14 of 14 items), coverage and mutants at both levels, both latencies, the four-state reset
   simulation and the new `make reset-crossing` pass. `make reset-crossing-faults` shows the check failing on the RTL
   before 0155d55 (374 register bits for `axi_rst_n`, 2,706 for `rst_n`).
@@ -49,6 +56,7 @@ History, each with its run record:
   of several commits passed sign-off (run tenth_closing_full).
 - One uninterrupted `make signoff` at 0203497 (`runs/top_eleventh_pass.rst`).
 - The reset mend at 0155d55 and the top built again (`runs/top_twelfth_pass.rst`): not signed off.
+- Pair placement trials (`runs/top_thirteenth_pass.rst`): not signed off; the build unchanged.
 
 ## Targets and measured results
 
@@ -129,8 +137,11 @@ Open (`signoff/pending` is empty):
 
 - The top of the RTL at 0155d55 and later is not signed off (`runs/top_twelfth_pass.rst`). Its ECO rounds lose at each
   routing the setup that the repair had estimated, on nets whose drivers sit 300 to 360 um from their loads across a
-  bank row. This is the placement fault that `net13684` showed in the builds before; it has to be fixed in placement or
-  in the round (moving such a driver to its loads) before the top can close. The top's own checks (four-state, both
+  bank row. This is the placement fault that `net13684` showed in the builds before: global placement draws the lower
+  pairs' logic out of their strips towards the spine's middle (`runs/top_thirteenth_pass.rst`). Placing each pair's
+  logic in its own strip (`TOP_PAIR_PLACE`) did not yet give a top that routes without overflow; it needs room for the
+  control area's logic outside pair 0's strip, or the shared read and update registers placed with the pairs, before
+  the top can close. The top's own checks (four-state, both
   latencies on the netlist, flat timing, scan shift, idle ratio, clock tree, IR sum) were not run on its netlist, and the
   hand-off views were not written.
 - Mutants that survive the benches in the sign-off command's draw of run clean_0203497 (both levels are above their
@@ -144,7 +155,7 @@ Open (`signoff/pending` is empty):
     `u_framing.bin_count` never reset (control).
 - `net13684` (driver `place13685` below one bank, seven loads beside and above the next) is routed round the banks,
   and its wire changed from 321 to 591 fF between routings. The closing rounds keep its cells; its placement is not
-  fixed.
+  fixed. Its cause is the one above.
 
 Weaknesses:
 
