@@ -748,3 +748,25 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_thirteenth_pass.rst
+   * - pair_trial_6: TOP_PAIR_PLACE=1, TOP_PAIR_SPREAD=spine, TOP_PAIR_REPLACE=1 (4 threads)
+     - mda_top
+     - logic of the commit with this row
+     - global route failed (GRT-0116); repair on the first global route ends at -0.289
+     - -0.289
+     - --
+     - --
+     - 12
+     - --
+     - --
+     - top_thirteenth_pass.rst
+   * - pair_trial_7: as pair_trial_5 with TOP_PAIR_KEEP_OUT=1 (4 threads)
+     - mda_top
+     - logic of the commit with this row
+     - global placement of the other cells stopped at 5,000 iterations, overflow 0.74
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_thirteenth_pass.rst

@@ -4,13 +4,14 @@ Top thirteenth pass: pair placement trials, the top still not signed off
 The twelfth pass left the top of the mended RTL (0155d55) with ECO rounds that do not converge: the worst paths run from
 ``u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.update_ready`` to pair 0's sum registers through cells that global
 placement put in the strips of pairs 1 and 2, so their routes go round bank rows. This pass measured where global
-placement puts each pair's logic, found why, and tried five ways of placing each pair's logic in its own strip. None gave
+placement puts each pair's logic, found why, and tried seven ways of placing each pair's logic in its own strip. None gave
 a top that routes without overflow at global route, so the build is unchanged: the trial is a setting of the flow,
 ``TOP_PAIR_PLACE``, which the build leaves at 0. The top of this RTL is not signed off.
 
-All runs at 8 threads, on 2026-12-28 and 29 (UTC), from the placement inputs of build_bb74de3 (its
-``3_2_place_iop.odb``, the same RTL, netlist, floorplan and constraints), in a flow variant ``fence`` of their own, up to
-global route (``5_1_grt``). Excerpts: ``runs/thirteenth_pass_excerpt.txt``.
+All runs on 2026-12-28 and 29 (UTC), from the placement inputs of build_bb74de3 (its ``3_2_place_iop.odb``, the same
+RTL, netlist, floorplan and constraints), up to global route (``5_1_grt``): trials 1 to 5 in a flow variant ``fence`` at
+8 threads, trials 6 and 7 in variants ``trial6`` and ``trial7`` at 4 threads, beside a CI run. Global placement gave
+the same result at 4 threads as at 8 (2,456,645,769 in the placer's units at its last iteration in both). Excerpts: ``runs/thirteenth_pass_excerpt.txt``.
 
 Where global placement puts the pairs
 -------------------------------------
@@ -99,6 +100,17 @@ flow's first timing on routed estimates; its last reported worst slack is given.
        most of its iterations and ended at -1.113 ns, at the scan-enable pin of a read register of pair 1. Global route failed (GRT-0116): overflow 16 after 60 extra iterations (Metal3 5,
        Metal4 2, Metal5 9), 5,556,967 um of wire.
 
+   * - 6, quadratic, spine, others again
+     - ``TOP_PAIR_PLACE=1 TOP_PAIR_SPREAD=spine TOP_PAIR_REPLACE=1``
+     - 2.92e6 um of wire at global placement. The repair on the first global route ends at -0.289 ns
+       (``u_bank_array.align_err``). Global route failed (GRT-0116): overflow 12 after 60 extra iterations (Metal3 6,
+       Metal4 2, Metal5 4), 5,563,274 um of wire; the overflow read from the congestion reports at extra iterations 10
+       to 50 was 338, 402, 177, 120 and 51.
+   * - 7, quadratic, strip, others again, kept out
+     - as 5 with ``TOP_PAIR_KEEP_OUT=1``: the strips blocked to the other cells while they are placed again
+     - global placement of the other cells stopped at its limit of 5,000 iterations (GPL-1010) with an overflow of 0.74
+       and 2.6e7 um of wire: with the blockages over held cells it does not converge. Stopped.
+
 The logs of trials 1 and 2 were overwritten by later trials; their figures are those read from the logs while the
 trials ran. The congestion reports of trial 4 were overwritten by trial 5's; its figures were read from them before.
 Trials 1 and 2 ran on forms of the script that are not kept; trials 3 to 5 ran on the logic that the commit with this
@@ -112,7 +124,10 @@ What this shows
   half. Placing that logic again (trial 5) brings the wire down and the overflow to 16, but the repair then ends at
   -1.113 ns; the access read register, which reads all eight banks, now gathers from read registers that span the whole
   bank stack, and the scan enable reaches every strip.
-- Pair 0's strip is where the control area's logic spills over. Every trial's congestion sat round pair 0.
+- Spreading over the spine's width and placing the other cells again (trial 6) comes nearest on both counts: -0.289 ns
+  on the first routed estimate (the build: -0.123 ns) and 12 overflow, still a failed global route, with a third more
+  wire than the build.
+- Pair 0's strip is where the control area's logic spills over. The congestion of trials 3 to 5 sat round pair 0.
 - No trial was carried to detailed routing, so none of them says what sign-off's extraction would read.
 
 What is open
@@ -120,6 +135,7 @@ What is open
 
 - The top of this RTL is not signed off; its ECO rounds do not converge on the build's placement (twelfth pass).
 - The next step this record points to: room for the control area's logic outside pair 0's strip, or the shared read and
-  update registers placed with the pairs, then trial 5 again, judged at global route before any detailed route.
+  update registers placed with the pairs, then trials 5 and 6 again, judged at global route before any detailed route; the global router's own extra iterations
+  (60 here) or its layer adjustments may also clear an overflow of 12.
 - The own checks of the top's netlist (four-state, both latencies, flat timing, scan shift, idle ratio, clock tree, IR
   sum) and the hand-off views wait for a closed top.

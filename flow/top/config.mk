@@ -115,12 +115,14 @@ export PLACE_DENSITY = 0.60
 # (scripts/pair_strips_report.tcl), and routed paths from pair 0's update_ready to its sum
 # registers crossed bank rows twice. With TOP_PAIR_PLACE = 1 each pair's cells are placed again in
 # its strip after global placement (pair_cells.tcl): TOP_PAIR_SPREAD = strip or spine is the width
-# they spread over, and with TOP_PAIR_REPLACE = 1 the other cells are then placed again around them.
+# they spread over, and with TOP_PAIR_REPLACE = 1 the other cells are then placed again around them,
+# kept out of the strips with TOP_PAIR_KEEP_OUT = 1.
 # None of the trials routed without overflow at global route (run record "Top thirteenth pass"), so
 # the build leaves it off.
 export TOP_PAIR_PLACE ?= 0
 export TOP_PAIR_SPREAD ?= strip
 export TOP_PAIR_REPLACE ?= 1
+export TOP_PAIR_KEEP_OUT ?= 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_detail_place.tcl

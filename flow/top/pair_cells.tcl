@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
   }
 }
 set spread $::env(TOP_PAIR_SPREAD)
+set strip_boxes {}
 if {$spread ni {strip spine}} { utl::error FLW 930 "TOP_PAIR_SPREAD is $spread, not strip or spine" }
 foreach pair [lsort [dict keys $strips]] {
   lassign [dict get $strips $pair] lower upper
@@ -39,6 +40,7 @@ foreach pair [lsort [dict keys $strips]] {
     lassign [list [lindex $lower 0] [lindex $lower 2]] x0 x1
   }
   # The strip's first row, along the lower (mirrored) bank's pin edge, stays empty (detail_place.tcl).
+  lappend strip_boxes [list $x0 [lindex $lower 3] $x1 [lindex $upper 1]]
   puts $extract [format "strip %s %.3f %.3f %.3f %.3f" $pair [ord::dbu_to_microns $x0] \
     [expr {[ord::dbu_to_microns [lindex $lower 3]] + $row}] [ord::dbu_to_microns $x1] \
     [ord::dbu_to_microns [lindex $upper 1]]]
@@ -117,6 +119,15 @@ dict for {name entry} $members {
   $inst setPlacementStatus FIRM
   lappend pair_insts $inst
 }
+# With TOP_PAIR_KEEP_OUT = 1 the strips are blocked to the other cells while they are placed again.
+set keep_out {}
+if {$::env(TOP_PAIR_KEEP_OUT)} {
+  foreach band $strip_boxes {
+    lassign $band x0 y0 x1 y1
+    lappend keep_out [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  }
+}
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 0 -pad_right 0
+foreach blockage $keep_out { odb::dbBlockage_destroy $blockage }
 foreach inst $pair_insts { $inst setPlacementStatus PLACED }
 utl::info FLW 929 "[llength $pair_insts] pair cells held while the other cells were placed again"

@@ -26,9 +26,9 @@ that RTL is **not yet signed off**: its layout is built to the finished base and
 - Pair placement trials (`runs/top_thirteenth_pass.rst`): global placement puts most of the lower pairs' own logic
   outside the strips between their banks (8% of pair 0's cells and 14% of pair 1's in their own strips, at detailed
   placement of build_bb74de3; `scripts/pair_strips_report.tcl`), drawn to the spine's middle, where the lane data that
-  all pairs read stands; pair 0's strip also holds 31,826 um2 of the control area's logic. Five ways of placing each
-  pair's logic in its own strip were tried up to global route (runs pair_trial_1 to pair_trial_5); none routed without
-  overflow (the best, pair_trial_5, 16 overflow, with -1.113 ns on the first routed estimate against the build's
+  all pairs read stands; pair 0's strip also holds 31,826 um2 of the control area's logic. Seven ways of placing each
+  pair's logic in its own strip were tried up to global route (runs pair_trial_1 to pair_trial_7); none routed without
+  overflow (the nearest, pair_trial_6, 12 overflow, with -0.289 ns on the first routed estimate against the build's
   -0.123 ns). The trial stays in the flow as `TOP_PAIR_PLACE`, which the build leaves at 0; the build is unchanged.
 - On the RTL: the bench (14 of 14 items), coverage and mutants at both levels, both latencies, the four-state reset
   simulation and the new `make reset-crossing` pass. `make reset-crossing-faults` shows the check failing on the RTL
