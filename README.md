@@ -266,4 +266,8 @@ tree and global route again from a placed top, in a flow variant of its own, wit
 a flow variant of its own; `make top-closed` runs the rounds, each timed by sign-off's extraction of the one before,
 with closing rounds from `TOP_ECO_ROUNDS` (4) on until one finds nothing to repair, at most to `TOP_ECO_MAX_ROUNDS` (7),
 and `make top-eco-rounds TOP_ECO_FIRST_ROUND=N TOP_ECO_FIRST_SOURCE=eco_roundM` takes them up again in a build folder) and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and every own
-check (each own check's log is `build/signoff/own_<check>.log`). `signoff/pending` lists every sign-off item that fails today and the own checks that fail, with their figures.
+check (each own check's log is `build/signoff/own_<check>.log`). Placement reports, run by hand with OpenROAD:
+`PAIR_REPORT_DB=<odb> openroad -no_init -exit scripts/pair_strips_report.tcl` (where each bank pair's cells stand) and
+`REPORT_DB=<odb> REPORT_SDC=<sdc> [REPORT_SPEF=<spef>] openroad -no_init -exit scripts/worst_paths_report.tcl` (the
+worst setup paths with places and wire; it needs `FLOW_HOME` and `PDK_ROOT`). The pair placement trial is
+`TOP_PAIR_PLACE=1` with `TOP_PAIR_SPREAD`, `TOP_PAIR_REPLACE` and `TOP_PAIR_KEEP_OUT` (`flow/top/config.mk`). `signoff/pending` lists every sign-off item that fails today and the own checks that fail, with their figures.
