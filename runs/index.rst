@@ -770,3 +770,14 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_thirteenth_pass.rst
+   * - pair_trial_6_route: pair_trial_6's tree, global route with -allow_congestion (8 threads)
+     - mda_top
+     - bacc92c
+     - global route ended with 12 overflow; its repair on the routed estimate stopped by hand after 16 min
+     - -0.289
+     - --
+     - --
+     - 12
+     - --
+     - --
+     - top_thirteenth_pass.rst

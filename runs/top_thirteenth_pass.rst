@@ -106,6 +106,13 @@ flow's first timing on routed estimates; its last reported worst slack is given.
        (``u_bank_array.align_err``). Global route failed (GRT-0116): overflow 12 after 60 extra iterations (Metal3 6,
        Metal4 2, Metal5 4), 5,563,274 um of wire; the overflow read from the congestion reports at extra iterations 10
        to 50 was 338, 402, 177, 120 and 51.
+   * - 6 again, congestion allowed
+     - trial 6's placement and tree, global route again at 8 threads with ``-allow_congestion`` added to its arguments,
+       to carry the 12 overflow into detailed routing
+     - the repair on the first global route ended at -0.289 ns again and global route at the same 12 overflow and
+       5,563,274 um. The repair of slew and capacitance on the routed estimate that follows was still running after
+       16 min (21,000 of 33,622 nets; 183 resized, 427 buffers) when the run was stopped for this record's commit;
+       the base's whole global-route stage took 10 min. No detailed route was run.
    * - 7, quadratic, strip, others again, kept out
      - as 5 with ``TOP_PAIR_KEEP_OUT=1``: the strips blocked to the other cells while they are placed again
      - global placement of the other cells stopped at its limit of 5,000 iterations (GPL-1010) with an overflow of 0.74
@@ -128,14 +135,17 @@ What this shows
   on the first routed estimate (the build: -0.123 ns) and 12 overflow, still a failed global route, with a third more
   wire than the build.
 - Pair 0's strip is where the control area's logic spills over. The congestion of trials 3 to 5 sat round pair 0.
-- No trial was carried to detailed routing, so none of them says what sign-off's extraction would read.
+- No trial was carried to detailed routing, so none of them says what sign-off's extraction would read. The trials
+  stopped at global route and their databases stay in the build folder (variants ``fence``, ``trial6``, ``trial7``);
+  they are not part of the build.
 
 What is open
 ------------
 
 - The top of this RTL is not signed off; its ECO rounds do not converge on the build's placement (twelfth pass).
-- The next step this record points to: room for the control area's logic outside pair 0's strip, or the shared read and
-  update registers placed with the pairs, then trials 5 and 6 again, judged at global route before any detailed route; the global router's own extra iterations
-  (60 here) or its layer adjustments may also clear an overflow of 12.
+- The next step this record points to: room for the control area's logic outside pair 0's strip, or the shared read
+  and update registers placed with the pairs, then trials 5 and 6 again, judged at global route before any detailed
+  route. Carrying trial 6's 12 overflow on with the router's congestion allowed made the next repair run far longer
+  than the whole stage does on the build, and was not finished.
 - The own checks of the top's netlist (four-state, both latencies, flat timing, scan shift, idle ratio, clock tree, IR
   sum) and the hand-off views wait for a closed top.
