@@ -781,3 +781,14 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_thirteenth_pass.rst
+   * - ci_91ba52f: .ci/run on a fresh clone with an empty home (ci_792233a the same: 12 passed, 0 failed, 13 min 49 s)
+     - both
+     - 91ba52f
+     - 12 passed, 0 failed, 12 min 49 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_thirteenth_pass.rst

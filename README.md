@@ -33,8 +33,8 @@ that RTL is **not yet signed off**: its layout is built to the finished base and
 - On the RTL: the bench (14 of 14 items), coverage and mutants at both levels, both latencies, the four-state reset
   simulation and the new `make reset-crossing` pass. `make reset-crossing-faults` shows the check failing on the RTL
   before 0155d55 (374 register bits for `axi_rst_n`, 2,706 for `rst_n`).
-- CI (`.ci/run`) on a fresh clone of afbff9a with an empty home: 12 passed, 0 failed, in 13 min 4 s (run beside the
-  top's rounds; at bb74de3 the same in 19 min 45 s).
+- CI (`.ci/run`) on a fresh clone of 91ba52f with an empty home: 12 passed, 0 failed, in 12 min 49 s (at 792233a
+  13 min 49 s, at afbff9a 13 min 4 s, at bb74de3 19 min 45 s).
 
 The last signed-off top is that of the RTL before 0155d55: `make signoff` from a fresh clone of 0203497 gave SIGNOFF
 PASS for both levels and every own check (run clean_0203497, `runs/top_eleventh_pass.rst`, setup +0.064 ns, hold
