@@ -139,6 +139,13 @@ What this shows
   stopped at global route and their databases stay in the build folder (variants ``fence``, ``trial6``, ``trial7``);
   they are not part of the build.
 
+CI
+--
+
+``.ci/run`` on fresh clones with an empty home: 792233a, 12 passed, 0 failed, in 13 min 49 s (beside trials 6 and 7);
+91ba52f, 12 passed, 0 failed, in 12 min 49 s. The build's placement, which CI runs up to the top's floorplan check,
+has ``TOP_PAIR_PLACE`` at 0.
+
 What is open
 ------------
 
