@@ -119,44 +119,48 @@ while {[llength $sources]} {
 }
 set sta_preset_clear_arcs_enabled 1
 
-# What the register domain or the outside reads while the handshake end still runs has to settle:
-# the register port's registers, the outputs, and the handshake end with its clock gates. Every
-# other register of the core is either cleared itself, and so holds at the next edge, or loaded
-# again before its value is used, as after power-up.
-set read_cells {}
-foreach cell [all_registers -clock axi_clk -cells] { dict set read_cells [get_full_name $cell] 1 }
-proc clock_gate_of {pin} {
-  while {1} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} { return "" }
-    set cell [get_cells -of_objects $driver]
-    if {[string match {*lgcp*} [get_property $cell ref_name]]} { return $cell }
-    set pin [get_pins -of_objects $cell -filter "direction == input"]
-    if {[llength $pin] != 1} { return "" }
+# The flow reads this file once before the flops become scan flops. The swap replaces every flop
+# and would leave the exceptions below without their objects, so they wait for the second reading.
+if {[string match {sg13g2_sdf*} [get_property $core_reset ref_name]]} {
+  # What the register domain or the outside reads while the handshake end still runs has to settle:
+  # the register port's registers, the outputs, and the handshake end with its clock gates. Every
+  # other register of the core is either cleared itself, and so holds at the next edge, or loaded
+  # again before its value is used, as after power-up.
+  set read_cells {}
+  foreach cell [all_registers -clock axi_clk -cells] { dict set read_cells [get_full_name $cell] 1 }
+  proc clock_gate_of {pin} {
+    while {1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} { return "" }
+      set cell [get_cells -of_objects $driver]
+      if {[string match {*lgcp*} [get_property $cell ref_name]]} { return $cell }
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $pin] != 1} { return "" }
+    }
   }
-}
-foreach cell [all_registers -clock clk -cells] {
-  set name [get_full_name $cell]
-  if {![string match {u_core_ctrl.taken*} $name] && ![string match {u_core_ctrl.ack_*} $name]
-      && ![string match {u_core_ready.*} $name]} continue
-  dict set read_cells $name 1
-  set gate [clock_gate_of [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
-  if {$gate ne ""} { dict set read_cells [get_full_name $gate] 1 }
-}
-set reset_unused {}
-foreach pin [get_fanout -from [get_pins -of_objects $core_cleared -filter "direction == output"] \
-               -endpoints_only -flat -trace_arcs enabled] {
-  set name [get_full_name $pin]
-  set slash [string last / $name]
-  if {$slash < 0} {
-    if {[string match {scan_out*} $name]} { lappend reset_unused $pin }
-    continue
+  foreach cell [all_registers -clock clk -cells] {
+    set name [get_full_name $cell]
+    if {![string match {u_core_ctrl.taken*} $name] && ![string match {u_core_ctrl.ack_*} $name]
+        && ![string match {u_core_ready.*} $name]} continue
+    dict set read_cells $name 1
+    set gate [clock_gate_of [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+    if {$gate ne ""} { dict set read_cells [get_full_name $gate] 1 }
   }
-  if {[get_property $pin lib_pin_name] eq "RESET_B"} continue
-  if {[dict exists $read_cells [string range $name 0 [expr {$slash - 1}]]]} continue
-  lappend reset_unused $pin
+  set reset_unused {}
+  foreach pin [get_fanout -from [get_pins -of_objects $core_cleared -filter "direction == output"] \
+                 -endpoints_only -flat -trace_arcs enabled] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      if {[string match {scan_out*} $name]} { lappend reset_unused $pin }
+      continue
+    }
+    if {[get_property $pin lib_pin_name] eq "RESET_B"} continue
+    if {[dict exists $read_cells [string range $name 0 [expr {$slash - 1}]]]} continue
+    lappend reset_unused $pin
+  }
+  # The value that the reset's first edge loads into these is never used: a cleared register holds,
+  # and any other register of the core, bank word or lane input is loaded again before it is read,
+  # as after power-up. The chain outputs are not read in this mode.
+  set_false_path -setup -from $core_reset -through $core_clears -to $reset_unused
 }
-# The value that the reset's first edge loads into these is never used: a cleared register holds,
-# and any other register of the core, bank word or lane input is loaded again before it is read,
-# as after power-up. The chain outputs are not read in this mode.
-set_false_path -setup -from $core_reset -through $core_clears -to $reset_unused

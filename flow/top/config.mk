@@ -44,7 +44,7 @@ export POST_SYNTH_TCL = $(FLOW_COMMON)/post_synth.tcl
 # SCAN
 # Flops become scan flops before the power grid is built. The top's own chains are scan bits 16
 # to 19 on clk and 20 on axi_clk. Bits 0 to 15 carry the lanes' chains through.
-export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_replace.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/scan_replace.tcl
 export TOP_SCAN_CHAINS = 16 clk 17 clk 18 clk 19 clk 20 axi_clk
 export SCAN_NO_TAIL = *stages?\[0?\]*
 
