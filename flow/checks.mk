@@ -27,6 +27,24 @@ fourstate-netlist:
 	$(PYTHON) scripts/sim_fourstate.py --netlist $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
 	  --work build/checks/fourstate_$(CHECK_STAGE)
 
+# The four-state simulation on its three deliberate bad inputs: passes only if it fails on each, the
+# first with an unknown lane status, the others with unknown result words and every control output known.
+.PHONY: fourstate-faults
+FOURSTATE_FAULT_WORK = build/checks/fourstate_faults
+fourstate_fault = ! $(PYTHON) scripts/sim_fourstate.py --rtl $(RTL_FILES) --work $(FOURSTATE_FAULT_WORK)/$(1) \
+  --patch tests/faults/fourstate_$(1).patch > $(FOURSTATE_FAULT_WORK)/$(1).log 2>&1 && \
+  grep "^FOURSTATE FAIL" $(FOURSTATE_FAULT_WORK)/$(1).log
+fourstate-faults:
+	mkdir -p $(FOURSTATE_FAULT_WORK)
+	$(call fourstate_fault,lane_done_reset)
+	grep -q "UNKNOWN u_lane.\.sts_done" $(FOURSTATE_FAULT_WORK)/lane_done_reset.log
+	$(call fourstate_fault,divider_remainder)
+	grep -q "(gain lane . bin . real): unknown result bits" $(FOURSTATE_FAULT_WORK)/divider_remainder.log
+	! grep -q "UNKNOWN" $(FOURSTATE_FAULT_WORK)/divider_remainder.log
+	$(call fourstate_fault,bank_first_load)
+	grep -q "(cross spectrum lane . bin . real): unknown result bits" $(FOURSTATE_FAULT_WORK)/bank_first_load.log
+	! grep -q "UNKNOWN" $(FOURSTATE_FAULT_WORK)/bank_first_load.log
+
 # Every bench run of the RTL from random register and memory starts (20 seeds each).
 bench-random:
 	$(PYTHON) scripts/bench_random.py --seeds 20 --first-seed 1 --jobs 6 --work build/checks/bench_random

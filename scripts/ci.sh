@@ -29,6 +29,7 @@ step model make model
 step cases make cases-check
 step latency make latency
 step fourstate make fourstate
+step fourstate-faults make fourstate-faults
 step reset-crossing make reset-crossing
 step reset-crossing-faults make reset-crossing-faults
 step bench-random make bench-random

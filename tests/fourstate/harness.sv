@@ -127,6 +127,8 @@ module fourstate_harness;
   int judged_cycles = 0;
   int unknown_count = 0;
   int failures = 0;
+  int result_words = 0;
+  int unknown_results = 0;
 
   always @(negedge clk) begin
     if (judging) begin
@@ -253,6 +255,48 @@ module fourstate_harness;
     fail($sformatf("STATUS 0x%08h never matched 0x%08h under mask 0x%08h", value, expected, mask));
   endtask
 
+  // RESULT READS
+  // Every word read here was computed from inputs taken after both resets, so an unknown bit means
+  // that a result depends on a value that a register or SRAM word held before them.
+  task automatic read_known(input logic [15:0] address, input string name);
+    logic [31:0] value;
+    logic [1:0]  response;
+    axi_read(address, value, response);
+    result_words++;
+    if (response !== 2'b00) begin
+      fail($sformatf("read 0x%04h (%s): response %b", address, name, response));
+    end else if ($isunknown(value)) begin
+      unknown_results++;
+      fail($sformatf("read 0x%04h (%s): unknown result bits in 0x%08h", address, name, value));
+    end
+  endtask
+
+  // Bins at or above N keep their power-up words, so only bins below N are read.
+  task automatic read_windows(input string bank_contents);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < BINS; k++) begin
+        read_known(16'h8000 + 16'(16'h1000 * lane + 8 * k),
+                   $sformatf("%s lane %0d bin %0d real", bank_contents, lane, k));
+        read_known(16'h8004 + 16'(16'h1000 * lane + 8 * k),
+                   $sformatf("%s lane %0d bin %0d imaginary", bank_contents, lane, k));
+      end
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < BINS; k++)
+        read_known(16'h4000 + 16'(16'h0800 * lane + 4 * k), $sformatf("autospectrum lane %0d bin %0d", lane, k));
+  endtask
+
+  task automatic read_result_registers();
+    string sums [4] = '{"RES_SUM", "COH_SUM", "NOTCH_SUM", "INBAND_SUM"};
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 4; i++) begin
+        read_known(16'h0100 + 16'(16'h40 * lane + 8 * i), $sformatf("%s_%0d low", sums[i], lane));
+        read_known(16'h0104 + 16'(16'h40 * lane + 8 * i), $sformatf("%s_%0d high", sums[i], lane));
+      end
+      read_known(16'h0120 + 16'(16'h40 * lane), $sformatf("FLOOR_COUNT_%0d", lane));
+      read_known(16'h0124 + 16'(16'h40 * lane), $sformatf("CLAMP_COUNT_%0d", lane));
+    end
+  endtask
+
   task automatic wait_irq(input int cycles);
     for (int i = 0; i < cycles; i++) begin
       @(negedge clk);
@@ -355,22 +399,23 @@ module fourstate_harness;
     read_expect(16'h0008, 32'h0000_00FF, 32'h0000_0009, 2'b00);
     read_expect(16'h000C, 32'hFFFF_FFFF, 32'h0000_0001, 2'b00);
     write_expect(16'h000C, 32'h1, 2'b00);
-    read_expect(16'h4000, 32'h0, 32'h0, 2'b00);
-    read_expect(16'h9808, 32'h0, 32'h0, 2'b00);
+    read_windows("cross spectrum");
 
     // Result pass
     write_expect(16'h0004, 32'h2, 2'b00);
     wait_irq(TIMEOUT_CYCLES);
     read_expect(16'h0008, 32'h0000_00FF, 32'h0000_0029, 2'b00);
-    read_expect(16'h0100, 32'h0, 32'h0, 2'b00);
+    read_result_registers();
+    read_windows("gain");
     write_expect(16'h000C, 32'h4, 2'b00);
     repeat (20) @(posedge clk);
 
     if (failures == 0 && unknown_count == 0)
-      $display("FOURSTATE PASS: %0d cycles judged, no control output unknown", judged_cycles);
+      $display("FOURSTATE PASS: %0d cycles judged, no control output unknown, %0d result words known", judged_cycles,
+               result_words);
     else
-      $display("FOURSTATE FAIL: %0d unknown samples, %0d failed accesses over %0d judged cycles", unknown_count,
-               failures, judged_cycles);
+      $display("FOURSTATE FAIL: %0d unknown samples, %0d failed accesses ", unknown_count, failures,
+               "(%0d unknown result words) over %0d judged cycles", unknown_results, judged_cycles);
     $finish;
   end
 
