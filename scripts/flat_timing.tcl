@@ -104,6 +104,20 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 set ::clock_tree_built 1
 if {[catch {source $sdc} message]} { fail_now "$sdc: $message" }
 set_propagated_clock [all_clocks]
+if {$mode eq "func"} {
+  # A lane's synchronizer, cleared by the core reset, rises on a clock edge and falls only through
+  # its clear, so no path leaves its clock pin through a clear pin that it drives.
+  foreach lane {0 1 2 3} {
+    set lane_reset [get_cells -quiet [string cat u_lane$lane {/u_reset_sync.stages\[1\]$_DFF_PN0_}]]
+    if {[llength $lane_reset] != 1} { fail_now "no reset synchronizer in u_lane$lane" }
+    set lane_clears {}
+    foreach pin [get_fanout -from [get_pins -of_objects $lane_reset -filter "direction == output"] -endpoints_only \
+                   -flat -trace_arcs enabled] {
+      if {[get_property $pin lib_pin_name] eq "RESET_B"} { lappend lane_clears $pin }
+    }
+    set_false_path -setup -from $lane_reset -through $lane_clears
+  }
+}
 report_parasitic_annotation -report_unannotated > $report_dir/$session.annotation.rpt
 check_setup -verbose > $report_dir/$session.check_setup.rpt
 
@@ -181,6 +195,117 @@ foreach {check side} {setup max hold min} {
       continue
     }
     judge $check $side $label -through $pins
+  }
+}
+
+# CORE RESET ASSERTION
+# In function mode every path from the core's reset synchronizer, through the clear pin of a
+# register that it clears, into the register port, an output other than a chain output, or the
+# core's handshake end (taken, ack_* and their clock gates) must be
+# timed and met. The cleared registers and these endpoints are found here from the netlist with the
+# clear arcs off, so an endpoint that the constraints leave untimed shows as one.
+proc clock_gate_of_register {cell} {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} { return "" }
+    set driver_cell [get_cells -of_objects $driver]
+    if {[string match {*lgcp*} [get_property $driver_cell ref_name]]} { return $driver_cell }
+    set pin [get_pins -of_objects $driver_cell -filter "direction == input"]
+    if {[llength $pin] != 1} { return "" }
+  }
+}
+if {$mode eq "func"} {
+  set core_reset [get_cells -quiet {u_core_reset.stages\[1\]$_DFF_P_}]
+  if {[llength $core_reset] != 1} { fail_now "no core reset synchronizer u_core_reset.stages\[1\]" }
+  set arcs_as_constrained $::sta_preset_clear_arcs_enabled
+  set ::sta_preset_clear_arcs_enabled 0
+  set clear_pins {}
+  set cleared_cells {}
+  set cleared_names {}
+  set sources [get_pins -of_objects $core_reset -filter "direction == output"]
+  while {[llength $sources]} {
+    set new_cells {}
+    foreach pin [get_fanout -from $sources -endpoints_only -flat -trace_arcs enabled] {
+      if {[get_property $pin lib_pin_name] ne "RESET_B"} continue
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $cleared_names [get_full_name $cell]]} continue
+      dict set cleared_names [get_full_name $cell] 1
+      lappend clear_pins $pin
+      lappend cleared_cells $cell
+      lappend new_cells $cell
+    }
+    set sources [get_pins -quiet -of_objects $new_cells -filter "direction == output"]
+  }
+  set reader_names {}
+  foreach cell [all_registers -clock axi_clk -cells] { dict set reader_names [get_full_name $cell] "register port" }
+  foreach cell [all_registers -clock clk -cells] {
+    set name [get_full_name $cell]
+    if {![string match {u_core_ctrl.taken*} $name] && ![string match {u_core_ctrl.ack_*} $name]} continue
+    dict set reader_names $name "handshake end"
+    set gate [clock_gate_of_register $cell]
+    if {$gate ne ""} { dict set reader_names [get_full_name $gate] "handshake end" }
+  }
+  set required {}
+  foreach pin [get_fanout -from [get_pins -of_objects $cleared_cells -filter "direction == output"] \
+                 -endpoints_only -flat -trace_arcs enabled] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      if {![string match {scan_out*} $name]} { dict set required $name "output" }
+      continue
+    }
+    set cell_name [string range $name 0 [expr {$slash - 1}]]
+    if {[dict exists $reader_names $cell_name] && [get_property $pin lib_pin_name] ne "RESET_B"} {
+      dict set required $name [dict get $reader_names $cell_name]
+    }
+  }
+  set ::sta_preset_clear_arcs_enabled $arcs_as_constrained
+  row "core reset: [llength $clear_pins] clear pins; [dict size $required] endpoints read by the register domain or outside; clear arcs [expr {$arcs_as_constrained ? {timed} : {not timed}}]"
+  if {![dict size $required]} { lappend failures "core reset: no endpoint found behind its cleared registers" }
+
+  set required_pins {}
+  dict for {name kind} $required {
+    set object [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $object] != 1} { set object [get_ports -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {[llength $object] != 1} { lappend failures "core reset: endpoint $name not found again"; continue }
+    lappend required_pins $object
+  }
+  file delete $report_dir/$session.reset_paths.rpt
+  foreach {check side} {setup max hold min} {
+    set slack_of {}
+    foreach path [find_timing_paths -path_delay $side -from $core_reset -through $clear_pins -to $required_pins \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set slack_of [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set groups {}
+    dict for {name kind} $required {
+      set group "$kind: [regsub -all {\[[0-9]+\]} [regsub {\$_.*$} $name {}] {[]}]"
+      if {![dict exists $groups $group]} { dict set groups $group [list 0 "" 0] }
+      lassign [dict get $groups $group] count worst untimed
+      incr count
+      if {[dict exists $slack_of $name]} {
+        set slack [dict get $slack_of $name]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      } else {
+        incr untimed
+      }
+      dict set groups $group [list $count $worst $untimed]
+    }
+    dict for {group entry} $groups {
+      lassign $entry count worst untimed
+      row [format "%-6s %-5s %-6s %-50s %5d endpoints  worst %8s  untimed %d" $mode $corner $check $group $count \
+        [expr {$worst eq "" ? "-" : [ns $worst]}] $untimed]
+      if {$untimed} { lappend failures "core reset $check: $untimed endpoints of $group not timed through the clear arcs" }
+      if {$worst ne "" && $worst < 0.0} { lappend failures "core reset $check: $group [ns $worst] ns" }
+    }
+    if {[llength $required_pins]} {
+      set file [open $report_dir/$session.reset_paths.rpt a]
+      puts $file "==== core reset assertion, $check"
+      close $file
+      report_checks -path_delay $side -from $core_reset -through $clear_pins -to $required_pins -group_path_count 5 \
+        -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 >> $report_dir/$session.reset_paths.rpt
+    }
   }
 }
 
