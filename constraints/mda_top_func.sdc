@@ -140,8 +140,7 @@ if {[string match {sg13g2_sdf*} [get_property $core_reset ref_name]]} {
   }
   foreach cell [all_registers -clock clk -cells] {
     set name [get_full_name $cell]
-    if {![string match {u_core_ctrl.taken*} $name] && ![string match {u_core_ctrl.ack_*} $name]
-        && ![string match {u_core_ready.*} $name]} continue
+    if {![string match {u_core_ctrl.taken*} $name] && ![string match {u_core_ctrl.ack_*} $name]} continue
     dict set read_cells $name 1
     set gate [clock_gate_of [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
     if {$gate ne ""} { dict set read_cells [get_full_name $gate] 1 }
@@ -161,6 +160,7 @@ if {[string match {sg13g2_sdf*} [get_property $core_reset ref_name]]} {
   }
   # The value that the reset's first edge loads into these is never used: a cleared register holds,
   # and any other register of the core, bank word or lane input is loaded again before it is read,
-  # as after power-up. The chain outputs are not read in this mode.
+  # as after power-up. The core-ready synchronizer's first stage resolves through its second, and
+  # the chain outputs are not read in this mode.
   set_false_path -setup -from $core_reset -through $core_clears -to $reset_unused
 }
