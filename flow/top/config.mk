@@ -199,7 +199,11 @@ export TOP_ECO_PIN_BUFFER = sg13g2_buf_4
 # endpoint (eco.tcl).
 export TOP_ECO_PORT_HOLD_FLOOR ?= 0.10
 export TOP_ECO_PORT_HOLD_CELL = sg13g2_dlygate4sd1_1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# The worst tenth of the nets by slack are routed first and kept on the layers of least
+# resistance: on the twelfth pass's tree this took the routed estimate from -0.08 to +0.10 ns for
+# 1% more wire, with no overflow (run grt_resistance).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose \
+  -critical_nets_percentage 10 -resistance_aware
 export EDGE_DIODE_CELL = sg13g2_antennanp
 export EDGE_DIODE_BLOCKS = mda_lane
 export TOP_PORT_BUFFER = sg13g2_buf_4
