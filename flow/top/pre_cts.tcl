@@ -23,3 +23,5 @@ utl::info FLW 961 "[expr {[llength $::top_bank_clocks] / 2}] bank and\
 if {$::env(TOP_CLOCK_TRUNK)} {
   source $::env(TOP_DIR)/clock_trunk.tcl
 }
+
+source $::env(TOP_DIR)/reset_tree.tcl
