@@ -191,9 +191,9 @@ eco_report "after repair"
 # the reset synchronizers are clocked up to 0.25 ns after it, so their removal at the fast corner
 # missed by up to 0.1 ns (top-build-4). The flow repairs the functional mode only, so one delay
 # cell, about 0.23 ns at the fast corner, goes ahead of the synchronizer's reset pins. In the
-# functional mode the reset ports are bounded by a maximum delay of a period. Only the register
-# domain's synchronizer has reset pins: the core's samples rst_n at its first stage's data input,
-# which shift mode does not time.
+# functional mode the reset ports are bounded by a maximum delay of a period. The core's
+# synchronizer samples rst_n at its first stage's data input, whose hold shift mode times in the
+# same way (-0.114 ns at slow on round 5 of the twelfth pass), so that input gets the cell too.
 foreach synchronizer {u_axi_reset} {
   if {[llength [get_cells -quiet ${synchronizer}_removal_delay*]]} continue
   set loads [get_pins -of_objects [get_cells $synchronizer.stages*] -filter "name == RESET_B"]
@@ -202,6 +202,18 @@ foreach synchronizer {u_axi_reset} {
   insert_buffer -buffer_cell $::env(TOP_RESET_DELAY_CELL) -net $net -load_pins $loads \
     -buffer_name ${synchronizer}_removal_delay -net_name ${synchronizer}_removal
   utl::info FLW 993 "delay cell ahead of [llength $loads] reset pins of $synchronizer"
+}
+if {![llength [get_cells -quiet u_core_reset_input_delay*]]} {
+  set loads {}
+  foreach cell [get_cells u_core_reset.stages*] {
+    if {[string match {*stages\[0\]*} [get_full_name $cell]]} {
+      lappend loads {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  if {[llength $loads] != 1} { utl::error FLW 957 "no data pin found on u_core_reset's first stage" }
+  insert_buffer -buffer_cell $::env(TOP_RESET_DELAY_CELL) -net [get_nets -of_objects $loads] -load_pins $loads \
+    -buffer_name u_core_reset_input_delay -net_name u_core_reset_input
+  utl::info FLW 958 "delay cell ahead of u_core_reset's first stage"
 }
 
 # Legalize only what the repair added or resized

@@ -20,11 +20,11 @@ proc reset_tree_output {inst} {
 # ROOT
 # The lanes take the core reset on rst_n, so the root is found above lane 0's pin.
 set lane [$block findInst u_lane0]
-if {$lane eq "NULL"} { utl::error FLW 940 "no lane u_lane0 for the reset tree" }
+if {$lane eq "NULL"} { utl::error FLW 954 "no lane u_lane0 for the reset tree" }
 set net [[$lane findITerm rst_n] getNet]
 while {1} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { utl::error FLW 941 "the core reset net [$net getName] has no driver" }
+  if {$driver eq "NULL"} { utl::error FLW 955 "the core reset net [$net getName] has no driver" }
   set inst [$driver getInst]
   if {![reset_tree_is_buffer $inst]} break
   set net [[$inst findITerm A] getNet]
@@ -106,5 +106,5 @@ while {[llength $items] > 8} {
 }
 foreach item $items { [lindex $item 0] connect $root }
 global_connect
-utl::info FLW 942 "core reset tree: [llength $sinks] sinks, [llength $buffers] buffers replaced by $count in $level levels"
+utl::info FLW 956 "core reset tree: [llength $sinks] sinks, [llength $buffers] buffers replaced by $count in $level levels"
 detailed_placement
