@@ -316,7 +316,7 @@ Resets
 
 Both resets are active low and may be asserted and released at any time in function mode. ``rst_n`` takes effect at the
 second ``clk`` edge after it falls, so ``clk`` must run while it is low. ``axi_rst_n`` holds the register port's readies and
-response valids low at once and resets its registers at the second ``axi_clk`` edge. The lengths are derived in the
+response valids low at once and clears its registers at the third ``axi_clk`` edge. The lengths are derived in the
 specification (section Resets), and what a reset of one domain alone does is in the interface note (section Resets of one
 domain). Each lane takes the top's synchronized reset on its own ``rst_n`` and synchronizes it again, and STATUS shows
 CORE_READY once the top and every lane are out of reset. In shift mode ``test_mode`` bypasses the synchronizers, and both

@@ -664,10 +664,9 @@ A reset in the middle of a transfer ends it as follows.
      - SLVERR, or OKAY with the correct word.
    * - any transfer, with ``axi_rst_n``
      - The transfer ends without a response, as the AXI reset rules allow. A command that had reached the core before the
-       reset was taken, once, and one that had not is lost. STATUS tells which. The port's registers take the reset at the
-       second ``axi_clk`` edge after ``axi_rst_n`` falls, so a transfer that the master still presents at the first edge,
-       although it sees the ready low, can be taken inside the port and counts as having reached the core. A window read that had reached the core
-       finishes there and its data is dropped.
+       reset was taken, once, and one that had not is lost. STATUS tells which. The port's registers are cleared at the
+       third ``axi_clk`` edge after ``axi_rst_n`` falls. A transfer that a master still presents after ``axi_rst_n`` falls,
+       which AXI forbids, is lost. A window read that had reached the core finishes there and its data is dropped.
    * - any access in the first ``axi_clk`` cycle after either reset
      - Served as above: the readies are still low after ``axi_rst_n``, and a request that needs the core is refused until
        CORE_READY is set after ``rst_n``.

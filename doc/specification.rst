@@ -221,13 +221,17 @@ Sequencer
 ~~~~~~~~~
 
 The sequencer arms the lanes with ``ctl_start``, reports ARMED until the lanes see the ``tlast`` that precedes the first
-period and RUNNING from that ``tlast`` on, and counts finished records (every P
-``sts_period`` strobes of lane 0). The measurement is finished when every lane is idle (not armed, running or busy) and the bank
-pipeline is empty. It then ends with DONE if every lane raised ``sts_done``, with ERROR after an error, or with ABORTED after
-ABORT. ABORTED raises no interrupt. For 12 to 18 rotator iterations, DONE follows the last bin of the last period by at most
-N + 42 ``clk`` cycles, and ERROR and ABORTED follow a lane's error flag or a taken ABORT by at most 47 and 42 cycles (N + 39,
-44 and 39 at 12 iterations), counted from the cycle of the bin, flag or ABORT to the first cycle in which STATUS shows the
-bit.
+period and RUNNING from that ``tlast`` on, and counts finished records (every P ``sts_period`` strobes of lane 0). The
+measurement is finished when every lane is idle (not armed, running or busy) and the bank pipeline is empty. It then ends
+with DONE if every lane raised ``sts_done``, with ERROR after an error, or with ABORTED after ABORT. ABORTED raises no
+interrupt. For 12 to 18 rotator iterations, DONE follows the last bin of the last period by at most N + 42 ``clk`` cycles,
+ERROR follows a breach of the stream contract by at most 49 cycles, and ABORTED follows the last ABORT taken by at most 42
+cycles (N + 39, 46 and 39 at 12 iterations; run seq-bounds, run record "Sequencer bounds"). The figures are counted from the
+cycle of the bin, the breach or the ABORT to the first cycle in which STATUS shows the bit. The cycle of a breach is the
+first with a bin whose ``tlast`` is wrong, with ``tvalid`` low inside a period, or with the four streams not at the same bin
+of the same period. Every ABORT taken restarts the sequencer's count of idle cycles before the finish. After an ABORT taken
+later than the breach, ERROR therefore comes within the ERROR figure of the breach or within the ABORTED figure of the last
+ABORT, whichever ends later.
 
 Result unit
 ~~~~~~~~~~~

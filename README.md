@@ -207,10 +207,6 @@ Weaknesses:
 - The register port answers a request that the core takes in the cycles before it sees the core reset (the core takes
   `rst_n` at the second `clk` edge, the port two edges later): a START there is answered OKAY and leaves no trace
   (`make collisions`, the interface's reset cases).
-- A transfer that the master still presents at the first `axi_clk` edge after `axi_rst_n` falls, while it sees the
-  ready low, can be taken inside the port, because the port's registers take the reset at the second edge; it then
-  counts as having reached the core (interface, reset cases). A master that drives its valids low on the edge at which
-  it is reset does not meet this.
 - `make reset-crossing` works on Yosys's elaboration of the RTL, not on the flow's netlist, and takes every cell output
   as depending on all of its inputs once Yosys has propagated the tied test controls, so it can name a register that
   logic would in fact protect. It does not time how long after its `clk` edge a clocked reset assertion takes to clear the
