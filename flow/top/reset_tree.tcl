@@ -4,6 +4,8 @@
 # top (6.6 ns at slow), which no later repair undoes. The chains go, and the clear pins are split
 # at the median of their wider side until each group has at most eight, each group gets a buffer
 # at its centre, and so on up to the net that the reset's test mux drives.
+# A buffer and its output net take different names: sign-off's parasitics check reads a net that
+# shares its name with an instance as having no parasitics.
 set block [ord::get_db_block]
 
 proc reset_tree_is_buffer {inst} {
@@ -93,7 +95,7 @@ while {[llength $items] > 8} {
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
     set buffer [odb::dbInst_create $block $master reset_tree_${level}_$count]
-    set net [odb::dbNet_create $block reset_tree_${level}_$count]
+    set net [odb::dbNet_create $block reset_tree_net_${level}_$count]
     incr count
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
