@@ -284,9 +284,13 @@ register can then take a mix of old and new values. Two rules follow:
   asserted and released on ``axi_clk``.
 
 So the handshake and settings registers on both sides take a reset that is asserted and released on their own clock, and an
-asynchronous assertion can never make one side see a request or an acknowledge that was not sent. Each handshake end is held in
-reset while either domain is in reset, so both ends restart equal. ``make reset-crossing`` checks on the RTL that no
-asynchronous assertion reaches such a register.
+asynchronous assertion can never make one side see a request or an acknowledge that was not sent. Each handshake end is held
+in reset while either domain is in reset, so both ends restart equal. ``make reset-crossing`` checks on the RTL that no
+asynchronous assertion reaches such a register. What the cleared registers feed must settle by the next edge: the paths from
+the core synchronizer through the clear pins into the register port's registers, the outputs and the core's handshake end
+with its clock gates are timed as one-cycle paths at every corner in function mode. The other registers that they feed are
+cleared themselves or loaded again before their values are used, which ``make fourstate`` checks from unknown register
+starts, and those paths are false paths.
 
 The register side sees a "core in reset" level, taken from the core's synchronizer and every lane's ``sts_ready``, which stays set
 until the top and every lane are out of reset. The core sees a "register domain in reset" level from the register side's
