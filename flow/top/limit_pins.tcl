@@ -8,6 +8,10 @@
 # limit. Round 4 of run clean_d15a42a_cont read u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.
 # read_data[40]$_DFF_P_/Q (sg13g2_sdfrbpq_1) at 297 fF against 300 and, with the margin on
 # violators only, left it; the round's own pin swaps beside it brought it to 300.8 fF at sign-off.
+# A pin that the timer marks as violated is listed even where its printed value equals its limit:
+# the closing round 4 of run base_renamed read u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.
+# read_data[38]$_DFF_P_/Q at 0.30 pF against 0.30, marked violated, counted nothing to repair, and
+# sign-off failed it at 300.1 fF.
 proc over_limit_pins {margin} {
   sta::redirect_string_begin
   if {$margin > 0} {
@@ -23,7 +27,9 @@ proc over_limit_pins {margin} {
     if {[string match "max slew*" $line]} { set kind slew; continue }
     if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]} continue
     lassign $line name limit value
-    if {$value > $limit * (1.0 - $margin / 100.0)} { lappend pins $kind $name }
+    if {$value > $limit * (1.0 - $margin / 100.0) || [string match {*(VIOLATED)} $line]} {
+      lappend pins $kind $name
+    }
   }
   return $pins
 }
