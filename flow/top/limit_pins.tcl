@@ -2,23 +2,18 @@
 # Procedures of the ECO round (eco.tcl, size_over_limit.tcl) that list the pins over their slew or
 # capacitance limits on the timer's parasitics, and find what drives them.
 #
-# A pin is listed when it is over its limit less the margin, in per cent. Only violators are read
-# when the margin is 0; otherwise the worst pins of each check, as many as the design has drivers
-# to size, because -violators lists none of the pins that are within the margin but under the
-# limit. Round 4 of run clean_d15a42a_cont read u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.
-# read_data[40]$_DFF_P_/Q (sg13g2_sdfrbpq_1) at 297 fF against 300 and, with the margin on
+# A pin is listed when it is over its limit less the margin, in per cent, or marked violated. The
+# worst pins of each check are read, as many as the design has drivers to size, because -violators
+# lists none of the pins that are within the margin but under the limit, nor a pin over its limit
+# by less than the timer's tolerance. Round 4 of run clean_d15a42a_cont read
+# u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.read_data[40]$_DFF_P_/Q (sg13g2_sdfrbpq_1) at 297 fF against 300 and, with the margin on
 # violators only, left it; the round's own pin swaps beside it brought it to 300.8 fF at sign-off.
-# A pin that the timer marks as violated is listed even where its printed value equals its limit:
-# the closing round 4 of run base_renamed read u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.
-# read_data[38]$_DFF_P_/Q at 0.30 pF against 0.30, marked violated, counted nothing to repair, and
-# sign-off failed it at 300.1 fF.
+# The closing round 4 of run base_renamed counted nothing to repair: -violators listed nothing,
+# while the full report marked u_bank_array.g_pair[0].u_pair.g_bank[0].u_bank.read_data[38]$_DFF_P_/Q
+# violated at 0.30 pF against 0.30, and sign-off failed it at 300.1 fF.
 proc over_limit_pins {margin} {
   sta::redirect_string_begin
-  if {$margin > 0} {
-    report_check_types -max_capacitance -max_slew -max_count $::env(TOP_ECO_LIMIT_COUNT) -digits 4
-  } else {
-    report_check_types -max_capacitance -max_slew -violators -digits 4
-  }
+  report_check_types -max_capacitance -max_slew -max_count $::env(TOP_ECO_LIMIT_COUNT) -digits 4
   set text [sta::redirect_string_end]
   set pins {}
   set kind ""
