@@ -148,9 +148,11 @@ tests land.
      - serious
      - Each clock gate with reset registers behind it opens while its reset is asserted (``mda_lane``, ``mda_bank``,
        ``mda_result_unit``).
-     - ``make bench-random``: every bench run from 20 random register and memory starts (200 runs); on the RTL before the
-       change it fails ``test=registers`` with seed 15, and so it does with the fault patch of the result unit's gates.
-       Gate-level simulation of the lane's sign-off run with three random starts and all ones.
+     - ``make bench-random``: every bench run from 60 random register and memory starts (600 runs); on the RTL before the
+       change it failed ``test=registers`` with seed 15, and so it did with the fault patch of the result unit's gates.
+       Since the core synchronizer asserts on ``clk`` (0155d55), that patch fails ``test=registers`` only with seeds 50
+       and 59 of the first 60 (run fault_try60; 5 of seeds 21 to 120 in run fault_try100), so the check went from 20
+       starts to 60. Gate-level simulation of the lane's sign-off run with three random starts and all ones.
      - fixed in 4b54c88: 200 of 200 random starts pass, and the lane's gate-level runs pass (lane-build-5); the top's
        gate-level runs wait for a top built from this RTL
    * - CT-1

@@ -45,9 +45,9 @@ fourstate-faults:
 	grep -q "(cross spectrum lane . bin . real): unknown result bits" $(FOURSTATE_FAULT_WORK)/bank_first_load.log
 	! grep -q "UNKNOWN" $(FOURSTATE_FAULT_WORK)/bank_first_load.log
 
-# Every bench run of the RTL from random register and memory starts (20 seeds each).
+# Every bench run of the RTL from random register and memory starts (60 seeds each).
 bench-random:
-	$(PYTHON) scripts/bench_random.py --seeds 20 --first-seed 1 --jobs 6 --work build/checks/bench_random
+	$(PYTHON) scripts/bench_random.py --seeds 60 --first-seed 1 --jobs 6 --work build/checks/bench_random
 
 # Equivalence of the lane's framing module before and after the registered last-bin compare.
 # PROOF_FRAMING_NEW=FILE proves a bad copy instead, the deliberate bad input.

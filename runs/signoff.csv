@@ -34,13 +34,13 @@ mda_top,bench_throughput_mbins_s,460.03
 mda_top,cell_area_um2,652039
 mda_top,core_area_um2,8.23922e+06
 mda_top,die_area_um2,8.28316e+06
-mda_top,excepted_endpoints,16
-mda_top,exceptions,8
+mda_top,excepted_endpoints,4804
+mda_top,exceptions,9
 mda_top,hold_slack_ns,0.050455
 mda_top,max_delays_ns,26.085
 mda_top,period_ns,8.695
 mda_top,power_mw,52.6178
 mda_top,setup_slack_ns,0.063825
 mda_top,synth_cells,25523
-mda_top,timed_endpoints,25646
+mda_top,timed_endpoints,25576
 mda_top,wire_length_um,3.45808e+06

@@ -86,7 +86,7 @@ power, clock, IR and idle figures above are of the RTL before 0155d55 (run clean
 
 Closed: specification and interface, reference model, full RTL of both levels (frozen), a self-checking testbench whose ten
 runs pass on the RTL, a lane-level bench, mutants and coverage above their bars, both latencies on the RTL and on the routed
-netlists, every bench run from 20 random register starts, `ROT_ITERATIONS` set to 12 from measured counts, the lane signed
+netlists, every bench run from 60 random register starts, `ROT_ITERATIONS` set to 12 from measured counts, the lane signed
 off on the frozen RTL, the review table's tests for DR-1 to DR-8 and R-1 to R-6, the reviews of the top's clock tree (CT-1
 to CT-6), the integration notes with the lane's measured clock insertion and pin order, the interface's outcomes where
 requests meet (`make collisions`), the measured size by unit, and the hand-off views (`make handoff`).
@@ -246,7 +246,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`$P
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools. It runs the model's self-test, regenerates the
 vectors and compares them, counts both latencies, runs the four-state reset simulation, the reset-crossing check and
-the check on its two deliberate faults (`make reset-crossing reset-crossing-faults`), every bench run from 20 random
+the check on its two deliberate faults (`make reset-crossing reset-crossing-faults`), every bench run from 60 random
 register starts (`make bench-random`), runs the directed cases where requests meet (`make collisions`), runs the bench
 with coverage and
 mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`), takes the lane through placement with its
