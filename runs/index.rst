@@ -792,3 +792,58 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_thirteenth_pass.rst
+   * - lane_7a1f186: the lane's sign-off beside the top's build
+     - mda_lane
+     - 7a1f186
+     - sign-off (SIGNOFF PASS, 30 checks)
+     - +0.470
+     - 0
+     - +0.002
+     - --
+     - 0
+     - 398,570
+     - top_fourteenth_pass.rst
+   * - base_renamed: the top from synthesis with the core reset tree (tree nets renamed, rebuild_fe768c8 equal), base on sign-off's extraction
+     - mda_top
+     - 1242b45, fe768c8
+     - detailed route
+     - -1.004
+     - -4.793
+     - +0.028
+     - 0
+     - --
+     - --
+     - top_fourteenth_pass.rst
+   * - rounds_b4b72e0: ECO rounds 1 to 6 (rounds 4 and on again with b4b72e0); round 6 found nothing to repair
+     - mda_top
+     - 1242b45 to b4b72e0
+     - ECO round 5 routed (rounds 1 to 5: -0.090, +0.012, +0.012, +0.008, +0.021)
+     - +0.021
+     - 0
+     - +0.052
+     - 0
+     - --
+     - --
+     - top_fourteenth_pass.rst
+   * - final_b4b72e0: sign-off of round 5's result, own checks, hand-off views
+     - mda_top
+     - b4b72e0
+     - sign-off (SIGNOFF FAIL on the record's wire length alone; 31 of 32 pass)
+     - +0.021
+     - 0
+     - +0.052
+     - --
+     - 0
+     - 658,640
+     - top_fourteenth_pass.rst
+   * - ci_8507ea1: .ci/run on a fresh clone with an empty home
+     - both
+     - 8507ea1
+     - 13 passed, 0 failed, 18 min 7 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_fourteenth_pass.rst

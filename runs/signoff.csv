@@ -43,4 +43,4 @@ mda_top,power_mw,52.6178
 mda_top,setup_slack_ns,0.063825
 mda_top,synth_cells,25523
 mda_top,timed_endpoints,25576
-mda_top,wire_length_um,3.45808e+06
+mda_top,wire_length_um,3.52746e+06

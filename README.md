@@ -5,41 +5,32 @@ Peregrine-MDA is the modulation distortion analyzer of a four-receiver vector ne
 one complex bin per cycle. The top (`mda_top`) accumulates the cross spectra in eight 256x64 banks, fits each bin's linear gain
 and sums the in-band EVM and notch NPR totals, with a record sequencer and an AXI4-Lite register port.
 
-![Routed top after ECO round 4 of run rounds_e8b3d43, Metal3 to TopMetal2: four lanes around the bank spine; not signed off](runs/top_routed_eco_round4_e8b3d43.png)
+![Routed top after ECO round 5 of run rounds_b4b72e0, Metal3 to TopMetal2: four lanes around the bank spine](runs/top_routed_eco_round5_b4b72e0.png)
 
 ## Status
 
 The RTL changed after freeze at 0155d55: no asynchronous reset assertion may reach the data, enable or clock of a
-register that it does not clear (specification, sections Resets and RTL freeze). The lanes are unchanged. The top of
-that RTL is **not yet signed off**: its layout is built to the finished base and four ECO rounds, which do not converge
-(`runs/top_twelfth_pass.rst`):
+register that it does not clear (specification, sections Resets and RTL freeze). The lanes are unchanged. Since the
+core reset is asserted on `clk`, its paths through the clear pins into the register port, the outputs and the core's
+handshake end are timed in function mode at every corner (constraints, block "core reset assertion"), and the top was
+laid out again with a buffer tree for that reset (`runs/top_fourteenth_pass.rst`):
 
-- `mda_lane` (RTL unchanged): **SIGNOFF PASS, 30 checks**, lock included, in run build_bb74de3: setup +0.470 ns at
-  slow, hold +0.002 ns at fast, DRC 0 markers, LVS clean, record passed.
-- `mda_top` at e8b3d43 (run rounds_e8b3d43): the base reads setup -0.786 ns at slow on sign-off's extraction. Each
-  round repairs to a small positive estimate (+0.013, +0.005, +0.025, +0.003 ns), and its routing then loses it:
-  -1.710, -1.776, -1.370 and -1.642 ns after rounds 1 to 4 (round 4 the first closing round); round 5 reached only
-  -0.069 ns on its estimate and -1.667 ns routed. The worst paths run through drivers placed 300 to 360 um from their loads
-  across a bank row (`rebuffer17481` with 783 fF, `_29818_` with 270 fF at slow). The sign-off command's crossings,
-  equivalence, constrained, exceptions and SDC checks pass on round 3's result (run check_round3). The top's full
-  sign-off was not run on this RTL.
-- Pair placement trials (`runs/top_thirteenth_pass.rst`): global placement puts most of the lower pairs' own logic
-  outside the strips between their banks (8% of pair 0's cells and 14% of pair 1's in their own strips, at detailed
-  placement of build_bb74de3; `scripts/pair_strips_report.tcl`), drawn to the spine's middle, where the lane data that
-  all pairs read stands; pair 0's strip also holds 31,826 um2 of the control area's logic. Seven ways of placing each
-  pair's logic in its own strip were tried up to global route (runs pair_trial_1 to pair_trial_7); none routed without
-  overflow (the nearest, pair_trial_6, 12 overflow, with -0.289 ns on the first routed estimate against the build's
-  -0.123 ns). The trial stays in the flow as `TOP_PAIR_PLACE`, which the build leaves at 0; the build is unchanged.
-- On the RTL: the bench (14 of 14 items), coverage and mutants at both levels, both latencies, the four-state reset
-  simulation and the new `make reset-crossing` pass. `make reset-crossing-faults` shows the check failing on the RTL
-  before 0155d55 (374 register bits for `axi_rst_n`, 2,706 for `rst_n`).
-- CI (`.ci/run`) on a fresh clone of 91ba52f with an empty home: 12 passed, 0 failed, in 12 min 49 s (at 792233a
-  13 min 49 s, at afbff9a 13 min 4 s, at bb74de3 19 min 45 s).
-
-The last signed-off top is that of the RTL before 0155d55: `make signoff` from a fresh clone of 0203497 gave SIGNOFF
-PASS for both levels and every own check (run clean_0203497, `runs/top_eleventh_pass.rst`, setup +0.064 ns, hold
-+0.050 ns, DRC 0, LVS clean). The figures in the table below are from that run unless a row names a later one; they
-are not figures of the current RTL's top.
+- `mda_lane` (RTL unchanged): **SIGNOFF PASS, 30 checks**, lock included (run lane_7a1f186): setup +0.470 ns at slow,
+  hold +0.002 ns at fast, DRC 0 markers, LVS clean, record passed.
+- `mda_top` (run final_b4b72e0, the result of ECO round 5 of run rounds_b4b72e0): **31 of 32 checks pass, SIGNOFF
+  FAIL on the record alone**: the wire length, 3,527,500 um, is 2.01% above the 3,458,080 um recorded from the
+  earlier layout (bar 2%). Setup +0.021 ns at slow, hold +0.052 ns at fast, electrical 19 of 19, DRC 0 markers, LVS
+  clean, faults 2 of 2, cell area 658,640 um2, power 52.56 mW. The wire figure was then renewed from the same
+  database (run rec_wire, `--only routing --record`); a full sign-off after it has not been run, so the top is not
+  signed off and `signoff/pending` holds the row.
+- Own checks on that netlist all exit 0: reset-crossing, four-state (10,322 cycles, 232 result words known), both
+  latencies, scan shift, TopMetal2 spacing, idle ratio (9.63%, 9.63%, 10.43%), clock tree, IR sum (0.114% VDD,
+  0.112% VSS) and flat timing: setup +0.021 ns, hold +0.002 ns (inside lane 1); the core reset's paths through the
+  clear pins at slow +0.041 ns worst (`ack_data`), `s_axi_rdata` +0.652 ns, hold +0.767 ns worst at fast, no
+  endpoint untimed. `make handoff` was run on it.
+- The rounds converged this time: base -1.004 ns (a 3.54 ns slew), then -0.090, +0.012, +0.012, +0.008 and +0.021 ns
+  routed on extraction after rounds 1 to 5; round 6 found nothing to repair.
+- CI (`.ci/run`) on a fresh clone of 8507ea1 with an empty home: 13 passed, 0 failed, in 18 min 7 s.
 
 History, each with its run record:
 
@@ -57,30 +48,32 @@ History, each with its run record:
 - One uninterrupted `make signoff` at 0203497 (`runs/top_eleventh_pass.rst`).
 - The reset mend at 0155d55 and the top built again (`runs/top_twelfth_pass.rst`): not signed off.
 - Pair placement trials (`runs/top_thirteenth_pass.rst`): not signed off; the build unchanged.
+- The core reset's clear paths timed, a reset tree, and the top laid out again (`runs/top_fourteenth_pass.rst`): every
+  check but the record passes.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | run clean_0203497, lane sign-off (the same in release 1.0) |
-| core clock, top | as above | setup +0.064 ns (slow), hold +0.050 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes: setup +0.064 ns, hold +0.002 ns (inside a lane), update bus hold +0.161 ns at fast. Release 1.0 missed setup by 1.591 ns; the steps between are in the run records named under Status | run clean_0203497, top sign-off and `make flat-timing` |
+| core clock, lane, slow corner with 5% OCV | 8.695 ns, setup uncertainty 260 ps | setup +0.470 ns, hold +0.002 ns (fast), extracted | run lane_7a1f186, lane sign-off (the same in release 1.0) |
+| core clock, top | as above | setup +0.021 ns (slow), hold +0.052 ns (fast), recovery and removal met in both modes, extracted; flat with the lanes: setup +0.021 ns, hold +0.002 ns (inside a lane), update bus hold +0.141 ns at fast; the core reset's clear paths into the register domain +0.041 ns (slow). Release 1.0 missed setup by 1.591 ns; the steps between are in the run records named under Status | run final_b4b72e0, top sign-off and `make flat-timing` |
 | sustained throughput | 460 Mbins/s, one bin per cycle per lane | 460.03 Mbins/s on the RTL | bench run `workload` (47,332 cycles) |
 | update latency, lane to every bank | 6 cycles | 6 for every lane and bank (RTL) | `make latency` |
 | reference broadcast latency | 4 cycles | 4 for every lane pair (RTL) | `make latency` |
 | lane utilization at RTL freeze | 52% | 51.86% on the fixed outline (1,840.32 x 782.46 um) at the frozen netlist | runs: lane-build-8 |
 | plain channel between lanes | at most 60 um | 56.70 um | `make top-check-floorplan` |
-| top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.43 ns over the top's and lanes' registers at global route (top-build-4); on the final database at slow, 3.375 to 3.874 ns (0.499 ns) over the top's `clk` registers and the lanes' registers; at sign-off, port skew 0.242 ns, register clock slew 101 ps at typical (limit 150) | runs: top-build-4 (variant clone); run clean_0203497, top sign-off and `make clock-tree` |
+| top clock spread at the ports' registers | 0.5 ns (aim at global route, slow) | 0.43 ns over the top's and lanes' registers at global route (top-build-4); at sign-off, port skew 0.329 ns on `clk` and 0.097 ns on `axi_clk` at slow, register clock slew 92 ps at typical (limit 150) | runs: top-build-4 (variant clone); run final_b4b72e0, top sign-off and `make clock-tree` |
 | die area | lane at most 1,440,000 um2, top at most 8,283,200 um2 | lane 1,439,977 um2, top 8,283,157 um2 | outlines of lane-build-8 and top-build-3 |
 | lane size | planned 34,000 cells | 27,184 logic cells synthesized (35,439 with buffers and ties) | runs: lane-build-8 |
-| idle standard-cell power | at most 15% of the workload's | 9.62% after DONE, 9.62% armed, 10.42% in a pause (routed netlists, 99.4% of pins annotated) | run clean_0203497, `make idle-ratio` |
-| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.035% (VDD), 0.042% (VSS); added, 0.110% and 0.118% | run clean_0203497, sign-off of both levels and `make ir-total` |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function`; the same in run clean_0203497 |
-| coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function`; the same in run clean_0203497 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks, lock not applicable outside the project's folder), from one uninterrupted `make signoff` on a fresh clone | run clean_0203497 (0203497) |
+| idle standard-cell power | at most 15% of the workload's | 9.63% after DONE, 9.63% armed, 10.43% in a pause (routed netlists, 99.4% of pins annotated) | run final_b4b72e0, `make idle-ratio` |
+| static IR drop | 3% a rail (1.5% lane, 1.5% top) | lane 0.075% (VDD), 0.076% (VSS); top 0.039% (VDD), 0.036% (VSS); added, 0.114% and 0.112% | run final_b4b72e0, sign-off of both levels and `make ir-total` |
+| mutants | 26 of 30, 14 of 20 in control logic | top 28 and 19, lane 28 and 18 | `make function`; sign-off's mutants check passed in run final_b4b72e0 |
+| coverage | 90% of lines and branches | top 100% and 99.81%, lane 100% and 100% | `make function`; sign-off's coverage check passed in run final_b4b72e0 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (30 checks); top SIGNOFF FAIL on the record's wire length alone (31 of 32 pass; renewed afterwards, not run again). The RTL before 0155d55 passed both from one uninterrupted `make signoff` on a fresh clone (run clean_0203497) | runs lane_7a1f186 and final_b4b72e0 |
 
 Figures come from the commits and runs named in `runs/index.rst`. The RTL is frozen at 0155d55 (first frozen at 6faf488,
-then changed four times for the reasons that the specification lists under RTL freeze). The sign-off, timing, area,
-power, clock, IR and idle figures above are of the RTL before 0155d55 (run clean_0203497).
+then changed four times for the reasons that the specification lists under RTL freeze). The top's figures above are of
+that RTL, from run final_b4b72e0, unless a row names another run.
 
 ## What is closed and what is open
 
@@ -133,17 +126,15 @@ Closed by run clean_0203497 (`runs/top_eleventh_pass.rst`): `make signoff` from 
 uninterrupted command, gives SIGNOFF PASS for both levels, every own check passes and the hand-off views are written
 (3 h 51 min at 8 threads).
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending` holds one row, `mda_top:record`):
 
-- The top of the RTL at 0155d55 and later is not signed off (`runs/top_twelfth_pass.rst`). Its ECO rounds lose at each
-  routing the setup that the repair had estimated, on nets whose drivers sit 300 to 360 um from their loads across a
-  bank row. This is the placement fault that `net13684` showed in the builds before: global placement draws the lower
-  pairs' logic out of their strips towards the spine's middle (`runs/top_thirteenth_pass.rst`). Placing each pair's
-  logic in its own strip (`TOP_PAIR_PLACE`) did not yet give a top that routes without overflow; it needs room for the
-  control area's logic outside pair 0's strip, or the shared read and update registers placed with the pairs, before
-  the top can close. The top's own checks (four-state, both
-  latencies on the netlist, flat timing, scan shift, idle ratio, clock tree, IR sum) were not run on its netlist, and the
-  hand-off views were not written.
+- The top of the RTL at 0155d55 is not signed off: its last full sign-off (run final_b4b72e0) failed only the record
+  check, on the wire length (2.01% over the figure recorded from the earlier layout). The figure was renewed from the
+  same database (run rec_wire); one full sign-off of that database, and one uninterrupted `make signoff` from a clean
+  checkout of the current commit, have not been run.
+- Global placement still draws the lower pairs' logic out of their strips towards the spine's middle
+  (`runs/top_thirteenth_pass.rst`); in this build the ECO rounds closed in spite of it, and placing each pair's logic in
+  its own strip (`TOP_PAIR_PLACE`) did not route without overflow (runs pair_trial_1 to pair_trial_7 and pair6b).
 - Mutants that survive the benches in the sign-off command's draw of run clean_0203497 (both levels are above their
   bars: top 28 of 30 and 19 of 20 in control logic, lane 28 of 30 and 18 of 20). A test that catches each is still to
   be written:
@@ -161,8 +152,9 @@ Weaknesses:
 
 - An ECO round's routing can lose setup or push a pin over its limit on nets that it did not mean to change (round 2
   of run clean_d15a42a: -0.334 to -0.672 ns; the trial rounds 4 of `runs/top_tenth_pass.rst`: -0.539 ns, and 305.3 fF
-  on `_27676_/Y`). The closing rounds read each result again on sign-off's extraction and stop only when nothing is
-  left to repair; if round 7 still leaves something, the build goes to sign-off as it is and sign-off fails.
+  on `_27676_/Y`; round 4 of run rounds_b4b72e0 left 10 pins over, `place16119/X` at 0.40 pF against 0.30). The closing
+  rounds read each result again on sign-off's extraction and stop only when nothing is left to repair; if round 7 still
+  leaves something, the build goes to sign-off as it is and sign-off fails.
 - The closing rounds' stop reads setup, hold, slew, capacitance and fanout on sign-off's extraction with the flow's
   timer and constraints; sign-off chose a different reference register for the input delays (above) and read setup
   +0.064 ns where the round read +0.034 ns, so the two can differ by some tens of picoseconds.
@@ -172,7 +164,8 @@ Weaknesses:
   last round (`runs/top_eleventh_pass.rst`). Its `5_1_grt.odb` differs in bytes only, with the same guides. The
   repetition was seen at 8 threads, and the top's base detailed routing at 6 (run drt6_base); other thread counts were
   not tried.
-- The top's setup margin is +0.064 ns at slow (variant margin_eco5, built another way: +0.154 ns). It depends on what
+- The top's setup margin is +0.021 ns at slow (run final_b4b72e0; +0.064 ns on the RTL before 0155d55 in run
+  clean_0203497, and +0.154 ns on variant margin_eco5, built another way). It depends on what
   the ECO rounds do, and their routing can lose it (above); a change anywhere upstream of the rounds gives other rounds.
 - The run time of `make signoff` varied between runs at the same thread count: 3 h 51 min in run clean_0203497, against
   base detailed routing of 1 h 30 min to 1 h 41 min (58 min in clean_0203497) in the runs of the ninth and tenth passes.
@@ -209,8 +202,9 @@ Weaknesses:
   (`make collisions`, the interface's reset cases).
 - `make reset-crossing` works on Yosys's elaboration of the RTL, not on the flow's netlist, and takes every cell output
   as depending on all of its inputs once Yosys has propagated the tied test controls, so it can name a register that
-  logic would in fact protect. It does not time how long after its `clk` edge a clocked reset assertion takes to clear the
-  registers; the sign-off command times recovery and removal, not the path from a clear to the next register.
+  logic would in fact protect. The timing of the clocked core reset through the clear pins is in the constraints and
+  in `make flat-timing`; the lanes' own clear paths are timed only there, since sign-off reads the lanes by their
+  Liberty views.
 - A Verilator build of the bench made outside the sign-off command (with a latency monitor added and the kit's
   behavioural SRAM models) fails the `axi_reset` run's own test "the reset met no transfer in flight", on the RTL before
   and after 0155d55 alike; the sign-off command's bench passes the run. The cause was not traced.
@@ -245,7 +239,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`$P
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools. It runs the model's self-test, regenerates the
-vectors and compares them, counts both latencies, runs the four-state reset simulation, the reset-crossing check and
+vectors and compares them, counts both latencies, runs the four-state reset simulation and the check on its three
+deliberate faults (`make fourstate fourstate-faults`), the reset-crossing check and
 the check on its two deliberate faults (`make reset-crossing reset-crossing-faults`), every bench run from 60 random
 register starts (`make bench-random`), runs the directed cases where requests meet (`make collisions`), runs the bench
 with coverage and
@@ -255,7 +250,7 @@ the top's floorplan.
 
 Other targets: each stage of each level (`make lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
 lane-views lane-signoff`, `make top-synth top-floorplan top-place top-cts top-route top-final top-signoff`), `make bench`,
-`make coverage`, `make latency`, the own checks (`make reset-crossing fourstate fourstate-netlist latency-netlist idle-ratio flat-timing
+`make coverage`, `make latency`, the own checks (`make reset-crossing fourstate fourstate-faults fourstate-netlist latency-netlist idle-ratio flat-timing
 scan-shift clock-tree tm2-spacing ir-total bench-random prove-last-bin collisions`), the integration figures (`make
 lane-clock-insertion lane-pin-order size-breakdown`), the hand-off views (`make handoff`), `make top-tree-variant` (the
 tree and global route again from a placed top, in a flow variant of its own, with the clock report after each), `make top-eco` (one scripted repair round on the routed top, in
