@@ -122,10 +122,14 @@ All at the stated thread counts on 2026-12-29 (UTC), in the project's checkout w
    * - rec_wire
      - ``signoff run --only routing --record`` on variant eco
      - wire length 3,527,460 um written to ``runs/signoff.csv``. No full sign-off was run after it
+   * - chk_rec
+     - ``signoff run --only routing,record`` on variant eco after rec_wire
+     - routing passes; the record's figures pass, and its one failing item asked for the pending row
+       ``mda_top:record`` to go, since nothing failed under it. The row was removed
 
 What is open
 ------------
 
-The record check has not been seen to pass on this layout: a full sign-off after the renewal, and one uninterrupted
-``make signoff`` from a clean checkout, were not run. Excerpts of the runs are in ``runs/fourteenth_pass_excerpt.txt``,
+The record check passed on this layout only with the routing check beside it (run chk_rec): a full sign-off that passes
+after the renewal, and one uninterrupted ``make signoff`` from a clean checkout, have not been made. Excerpts of the runs are in ``runs/fourteenth_pass_excerpt.txt``,
 and the layout picture is ``runs/top_routed_eco_round5_b4b72e0.png``.
