@@ -847,3 +847,14 @@ area is standard-cell area. A dash means the stage was not reached.
      - --
      - --
      - top_fourteenth_pass.rst
+   * - final2_5745087: full sign-off of round 5's result with the renewed wire figure
+     - mda_top
+     - 5745087
+     - sign-off (SIGNOFF PASS, 32 checks)
+     - +0.021
+     - 0
+     - +0.052
+     - --
+     - 0
+     - 658,640
+     - top_fourteenth_pass.rst

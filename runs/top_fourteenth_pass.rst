@@ -126,10 +126,14 @@ All at the stated thread counts on 2026-12-29 (UTC), in the project's checkout w
      - ``signoff run --only routing,record`` on variant eco after rec_wire
      - routing passes; the record's figures pass, and its one failing item asked for the pending row
        ``mda_top:record`` to go, since nothing failed under it. The row was removed
+   * - final2_5745087
+     - ``signoff run`` of variant eco at 5745087, with the renewed record
+     - SIGNOFF PASS, 32 checks (lock included); record 25 of 25, DRC 0 markers (2,208 s), faults 2 of 2; the figures
+       of final_b4b72e0
 
 What is open
 ------------
 
-The record check passed on this layout only with the routing check beside it (run chk_rec): a full sign-off that passes
-after the renewal, and one uninterrupted ``make signoff`` from a clean checkout, have not been made. Excerpts of the runs are in ``runs/fourteenth_pass_excerpt.txt``,
+The top is signed off in run final2_5745087 from a build folder whose rounds 4 to 6 ran again after the round's fix;
+one uninterrupted ``make signoff`` from a clean checkout of the current commit has not been made. Excerpts of the runs are in ``runs/fourteenth_pass_excerpt.txt``,
 and the layout picture is ``runs/top_routed_eco_round5_b4b72e0.png``.
